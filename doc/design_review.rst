@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row below is a fault that a case
+showed, with its severity, the fix that is now in the specification, and the
+test or run that covers it. Rows D1 to D5 came from a second reading of the
+plan, after the specification was first written. The bench runs named here
+are the eleven runs of tb/iqe_tb.sv (see tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With pipelines of "3 stages at most", the channel next to the notch
+       could use one output stage and channel 0 three. A phase step, a
+       profile swap and the markers would then reach the DAC pins up to two
+       cycles apart between channels.
+     - serious
+     - Every channel has exactly three input and three output registers, and
+       the strobe and the broadcast have equal depth to every channel.
+     - Bench ``align`` and ``workload`` (eight equal latencies, one phase
+       step and one swap in the same cycle at all eight ports).
+   * - R2
+     - Channel enable gates the data-path clock. A channel disabled while
+       streaming held ``out_tvalid`` high with a frozen pair, and after
+       re-enable at delay 255 replayed stale pairs as valid.
+     - serious
+     - The output register and its valid bit are never gated and are zero
+       while disabled. The line refills after enable before any valid pair.
+     - Bench ``disable`` at delays 0 and 255.
+   * - R3
+     - ``tvalid`` kept in the memory word alone: after a reset in mid-traffic
+       at delay 200, or at power-up, old or unwritten words came out as
+       valid, or as X.
+     - serious
+     - A count of words written since reset or enable forces valid and data
+       to zero until the line holds the words that the delay reads.
+     - Bench ``delays`` and ``rst_dsp``; four-state reset simulation
+       (``out_tvalid`` known).
+   * - R4
+     - Toggle handshake with one domain reset alone: a clk_ring reset
+       returned REQ to 0 and the clk_dsp side took a transfer nobody made; a
+       clk_dsp reset during a commit made ACK equal REQ and the ring
+       reported a write that never happened.
+     - serious
+     - Either raw reset clears both ends of every crossing, through the two
+       cross resets. COMMIT is refused while the clk_dsp side is in reset,
+       and each node sends its settings again when its crossing leaves reset.
+     - Bench ``rst_dsp``, ``rst_ring``, ``rst_both`` and ``rst_xfer`` (a
+       reset in each cycle of a transfer, then a read-back).
+   * - R5
+     - Synchronous resets behind clock gates: a gated register whose enable
+       is 0 during reset never sees an edge and stays X, and so does
+       ``out_tvalid`` behind the channel gate.
+     - serious
+     - Every gate's enable is ORed with its domain's reset, and each reset
+       lasts 80 ns, far longer than a gate's latency plus the deepest gated
+       pipeline.
+     - Four-state reset simulation; gate-level simulation from random starts.
+   * - R6
+     - "Read first, write waits" on the single-port profile memory: strobes
+       every cycle starved a committed write, and the next ring frame then
+       rewrote the buffer's address, so the memory got the data at another
+       address.
+     - serious
+     - The write is copied into a clk_dsp holding register and written at
+       the first edge with no accepted load. Loads must be two cycles apart
+       (a closer strobe is ignored), so a write waits one cycle at most.
+       Buffer writes are refused while BUSY.
+     - Bench ``profiles`` (strobes every second cycle during writes, a write
+       to the profile being loaded, a read-back of every written profile).
+   * - R7
+     - A shaping loop with a single three-input add drops the 2^-2k term of
+       the squared pole, so at k = 1 the pole became 0 instead of 0.25 a
+       pair; two chained adds need about 1.14 ns.
+     - minor
+     - Exact look-ahead loop as a four-operand carry-save add with one
+       carry-propagate add; K from 1 to 15 in a static register.
+     - Bench ``shaping`` at K = 1, 2 and 15; placed timing of the loop.
+   * - R8
+     - The plan's 54% utilization included 15% of growth, so the partition
+       would have started near 50%.
+     - minor
+     - Utilization is cells and macros over the core on the synthesized
+       netlist at the floorplan, and the partition is sized to 54% there.
+     - scripts/check_floorplan.py in CI.
+   * - R9
+     - A flow SDC that holds ``scan_en`` at 1 stops the clock at every gate
+       in the timer, so shift paths behind gates get no hold repair.
+     - minor
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free; only the
+       sign-off modes hold them by case analysis.
+     - Sign-off timing in mode ``shift`` at the fast corner.
+   * - R10
+     - The cell ceilings (54,000 and 28,000) with the size check's factor of
+       1.5 let a netlist three times the planned size pass.
+     - raised as serious
+     - No change. The ceiling is twice each level's estimate, because
+       synthesis settings alone move the count by half. The planned size is
+       held by choosing TAPS at the first synthesis and reporting each
+       level's count against its estimate in every run record.
+     - Cell counts for TAPS = 2 and 3 in runs/.
+   * - D1
+     - The partition had only ``rst_dsp_n`` and ``rst_ring_n``. A clk_dsp
+       reset alone either also cleared the ring registers (so the resend
+       carried defaults) or left the ring end's REQ at 1 while the clk_dsp
+       end restarted at 0, which took a transfer nobody made.
+     - serious
+     - Two more partition inputs, ``rst_cross_dsp_n`` and
+       ``rst_cross_ring_n``, low while either raw reset is low, clear only
+       the crossings. The domain resets keep their own state.
+     - Bench ``rst_dsp`` and ``rst_xfer``.
+   * - D2
+     - On re-enable, the pairs frozen in the filter and rotator behind the
+       gate moved out with ``out_tvalid`` = 1, rotated by the present angle.
+     - serious
+     - The valid bits of P2 to P11 are cleared while the channel is disabled,
+       and the gate stays open for 16 cycles after the disable so the path
+       holds zeros.
+     - Bench ``disable``.
+   * - D3
+     - With ``tvalid`` taken from the count alone, a one-pair gap at delay
+       200 vanished; taken from the present input it marked a pair 100
+       cycles too old.
+     - serious
+     - ``tvalid`` is stored as bit 48 of the memory word, delayed exactly
+       with its pair, and ANDed with the count's fill flag.
+     - Bench ``delays`` (a gap at delay 200).
+   * - D4
+     - A clk_dsp reset could lose a committed profile write, or, if the
+       buffer were resent unconditionally, write a half-filled buffer.
+     - serious
+     - BUSY stays in the clk_ring domain, cleared only by the acknowledge
+       sent after the memory write or by a ring reset. The buffer is sent
+       again after a clk_dsp reset only if BUSY is set, and buffer writes are
+       refused while it is.
+     - Bench ``rst_dsp`` (a committed write pending across the reset, and an
+       uncommitted buffer).
+   * - D5
+     - A two's-complement noise word averages -0.5 LSB, so four of them
+       average -2, and the shaping gain of 2^K turned that into a steady
+       frequency offset of several times the noise at K = 15.
+     - serious
+     - Each word is centred as 2w + 1. The feed-forward terms round to
+       nearest, and the loop's two floors have opposite signs, so the
+       remaining bias is below one phase LSB per sample.
+     - Bench ``shaping`` (mean frequency at zero offset).
