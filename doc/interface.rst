@@ -173,8 +173,12 @@ P4 after edge x is computed from the history and D as they stood after edge
 x - 3:
 
 * D even: P4 = ``h(d)``, with its valid bit.
-* D odd: P4 sample 0 = sample 1 of ``h(d+1)``, P4 sample 1 = sample 0 of
-  ``h(d)``, and the valid bit is that of ``h(d+1)``.
+* D odd: P4 sample 1 = sample 0 of ``h(d)``. P4 sample 0 and the valid bit
+  come from sample 1 of ``h(e+1)``, where e = floor(D / 2) for the D that
+  stood one edge earlier, after edge x - 4. The line reads one memory word
+  per cycle and takes the older word from the previous cycle's read, so in
+  the one cycle after a change of d the older word follows the old d. While
+  d is steady, e = d.
 
 Marker rule: an output pair is valid when the word that supplies its sample
 0 was valid. A marker (a valid pair, or a gap of invalid pairs) is delayed
@@ -187,8 +191,10 @@ After the channel is enabled or leaves reset, the line emits zero words with
 valid 0 until it holds the words that D reads. Words written before the last
 disable or reset are never read as valid, whatever the memory holds.
 
-A change of DELAY needs no care from software: from the edge that the rule
-above gives, the line follows the new D.
+A change of DELAY needs no care from software: from the edges that the rule
+above gives, the line follows the new D. ENABLE comes from ring frames, so
+it changes at most once in 40 clk_dsp cycles, and a disable always lasts
+longer than the three-edge depth of the line.
 
 Filter
 ~~~~~~
@@ -432,6 +438,7 @@ register at that edge. It sets ACK in the status byte, and REFUSED if it
 refused a write. Reads of addresses that are not listed return 0, and
 writes to them or to read-only registers are ignored without REFUSED.
 
+``ring_out_data`` is zero in every cycle in which ``ring_out_valid`` is 0.
 Each node is one clk_ring register stage. A byte at ``ring_in`` in cycle r
 leaves ``ring_out`` in cycle r + 10: one stage in node 0, eight in the
 channels, and the top's output register. During a ring reset nothing is
@@ -477,7 +484,7 @@ STATUS bits:
 * BUSY: a committed profile write has not been acknowledged. It is set by
   COMMIT and cleared only by the acknowledge or a ring reset.
 * DSPRST: the clk_dsp end of the node's crossings is in reset.
-* XFER: a settings transfer is in flight.
+* XFER: a settings transfer is in flight or pending.
 
 Reads return the clk_ring registers, so a read during a transfer returns
 the new value.
