@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below is a fault that a case
 showed, with its severity, the fix that is now in the specification, and the
 test or run that covers it. Rows D1 to D5 came from a second reading of the
-plan, after the specification was first written. The bench runs named here
+plan, after the specification was first written, and D6 from the reference
+model. The bench runs named here
 are the eleven runs of tb/iqe_tb.sv (see tb/README.rst).
 
 .. list-table::
@@ -152,3 +153,16 @@ are the eleven runs of tb/iqe_tb.sv (see tb/README.rst).
        nearest, and the loop's two floors have opposite signs, so the
        remaining bias is below one phase LSB per sample.
      - Bench ``shaping`` (mean frequency at zero offset).
+   * - D6
+     - With both ends of a transfer cleared by their own cross reset, a
+       clk_dsp reset cleared ACK about 30 ns before the clk_ring end was
+       reset. A transfer whose REQ had just toggled to 0 then looked
+       acknowledged, BUSY fell, and a committed write was lost. Clearing the
+       clk_dsp end later instead let a clk_ring reset's cleared REQ look like
+       a new transfer to a running clk_dsp end.
+     - serious
+     - The ends are reset in order: the clk_dsp end follows the clk_ring
+       end's UP flag through a synchronizer, and REQ is cleared one clk_ring
+       edge after UP falls.
+     - Bench ``rst_xfer`` (resets swept over both values of REQ) and
+       ``rst_dsp``.

@@ -514,6 +514,17 @@ A transfer that starts at clk_ring edge r:
    complete at the first clk_ring edge at which the second of them equals
    REQ.
 
+The two ends are reset in order, so that neither takes the other's reset
+for a handshake. A flag UP is 0 while the clk_ring end is in reset and 1
+from its first edge out of reset. Two clk_dsp registers synchronize it, and
+the clk_dsp end (S1 to S3 and ACK) is in reset while the second of them is
+0. REQ is cleared one clk_ring edge after UP falls, when the clk_dsp end is
+already in reset. After either raw reset the clk_dsp end therefore enters
+and leaves reset two or three clk_dsp edges after the clk_ring end. Were
+the clk_dsp end reset first, its cleared ACK could complete a transfer that
+never happened; were REQ cleared while the clk_dsp end runs, it would take
+a transfer that nobody made.
+
 The copy is therefore in use from edge d3, about three clk_dsp cycles after
 the write's data byte passed the node. A settings write starts a transfer at
 its edge. If a transfer is already in flight, the write sets a pending flag
@@ -538,8 +549,8 @@ Reset                  Clock       Clears
 =====================  ==========  ============================================
 rst_dsp_n              clk_dsp     Data path, coefficients, EN and DELAY copies, generator and its settings copy, input, output and strobe pipelines
 rst_ring_n             clk_ring    Every ring register, frame counters, BUSY and pending flags
-cross, clk_dsp end     clk_dsp     S1 to S3, ACK, holding register's pending write
-cross, clk_ring end    clk_ring    REQ, ACK synchronizers, XFER
+cross, clk_dsp end     clk_dsp     The pending write of the profile holding register
+cross, clk_ring end    clk_ring    REQ, ACK synchronizers, XFER, and through UP the clk_dsp end's S1 to S3 and ACK
 =====================  ==========  ============================================
 
 If edge e is the first clock edge to sample a raw reset low, the top's

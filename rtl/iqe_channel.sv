@@ -123,7 +123,6 @@ module iqe_channel
     .busy      (settings_busy),
     .idle      (),
     .clk_dsp   (clk_dsp),
-    .rst_dsp_n (dsp_cross_rst_n),
     .take      (settings_take),
     .ack       (settings_take)
   );
@@ -136,7 +135,6 @@ module iqe_channel
     .busy      (),
     .idle      (profile_idle),
     .clk_dsp   (clk_dsp),
-    .rst_dsp_n (dsp_cross_rst_n),
     .take      (profile_take),
     .ack       (profile_ack)
   );

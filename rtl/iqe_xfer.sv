@@ -11,7 +11,6 @@ module iqe_xfer (
   output logic idle,
 
   input  logic clk_dsp,
-  input  logic rst_dsp_n,
   output logic take,
   input  logic ack
 );
@@ -23,6 +22,7 @@ module iqe_xfer (
   logic ack_seen;
   logic in_flight;
   logic fire;
+  logic ring_end_up;
   logic req_seen;
   logic req_taken;
 
@@ -37,11 +37,16 @@ module iqe_xfer (
   assign in_flight = req ^ ack_seen;
   assign fire = start | (pending & ~in_flight) | (~started & resend);
 
+  // REQ is cleared one edge after started, so that the clk_dsp end is
+  // already in reset when REQ changes and never takes the clearing for a
+  // transfer.
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      req <= 1'b0;
       pending <= 1'b0;
       started <= 1'b0;
+      if (!started) begin
+        req <= 1'b0;
+      end
     end else begin
       started <= 1'b1;
       if (fire && !in_flight) begin
@@ -56,10 +61,20 @@ module iqe_xfer (
   assign busy = in_flight | pending;
   assign idle = started & ~busy;
 
+  // The clk_dsp end is reset only once the ring end is, through its started
+  // flag. A clk_dsp end that cleared ACK first would let the ring end, still
+  // running, take the cleared ACK for the answer to a transfer in flight.
+  iqe_sync #(.HAS_RESET(1'b0)) u_sync_started (
+    .clk  (clk_dsp),
+    .rst_n(1'b1),
+    .d    (started),
+    .q    (ring_end_up)
+  );
+
   // clk_dsp end
   iqe_sync u_sync_req (
     .clk  (clk_dsp),
-    .rst_n(rst_dsp_n),
+    .rst_n(ring_end_up),
     .d    (req),
     .q    (req_seen)
   );
@@ -67,7 +82,7 @@ module iqe_xfer (
   assign take = req_seen ^ req_taken;
 
   always_ff @(posedge clk_dsp) begin
-    if (!rst_dsp_n) begin
+    if (!ring_end_up) begin
       req_taken <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
