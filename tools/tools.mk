@@ -1,0 +1,29 @@
+# Tools of the flow and their command lines
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# $(call synthesize,LOG): tools/synth.tcl takes its settings from the environment
+synthesize = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+# $(call layout,SCRIPT,LOG): one stage script in a fresh session
+layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# $(call reference,TOP,OUT,FILES,REMOVED_PORTS,LOG): the RTL as a reference for the equivalence check
+reference = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(CELL_LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
+	$(foreach port,$(4),--remove-port $(port)) --threads $(THREADS) -o $(2) $(3) > $(5) 2>&1 \
+	|| { tail -n 30 $(5); exit 1; }
+
+# $(call equivalence_check,TOP,FOLDER,RTL,NETLIST,SYNTH_FOLDER,CLOCKS,HELD_LOW,LEFT_OUT)
+# The netlist is proved against the RTL with the ports LEFT_OUT taken off both and the inputs
+# HELD_LOW at 0, guided by the synthesis stages. eqcheck refuses a path through a symbolic
+# link and inputs in its working folder, so it runs in the real folder with its inputs in in/.
+equivalence_check = mkdir -p $(2)/in && \
+	$(call reference,$(1),$(2)/in/ref.v,$(3),$(8),$(2)/reference.log) && \
+	$(PYTHON) scripts/drop_ports.py $(4) $(2)/in/net.v $(8) && \
+	rm -rf $(2)/in/stages && cp -r $(5)/stages $(2)/in/stages && \
+	sh tools/equivalence_job.sh $(2)/job.yaml $(1) "$(6)" "$(7)" $(EQUIVALENCE_LIBS) && \
+	cd $$(cd $(2) && pwd -P) && \
+	{ $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || { tail -n 30 check.log; exit 1; }; }
