@@ -1,0 +1,172 @@
+# Build of Menai-IQE: synthesis, layout stages and checks of iqe_channel and iqe_top
+
+include tools/tools.mk
+
+THREADS ?= 4
+PLATFORM ?= /opt/orfs/flow/platforms/asap7
+PYTHON ?= python3
+SIGNOFF ?= signoff
+export PLATFORM THREADS
+
+# Every step runs through the stamp helper, which reruns it only when the content of its inputs
+# has changed, so the targets below always run and their recipes decide.
+BUILD := build
+STAMP := $(PYTHON) scripts/stamp.py
+
+# kit views: LVT cells at the slow corner, the RVT buffer that drives the ports, the memories last
+LIB_DIR := $(PLATFORM)/lib/NLDM
+CELL_LIBS_SS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*))))
+DRIVER_LIB_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+SLVT_LIBS_SS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*))))
+EQUIVALENCE_LIBS := $(CELL_LIBS_SS) $(SLVT_LIBS_SS) $(MACRO_LIBS)
+
+# Weak cells are kept out for congestion, flops without a scan twin and latches for scan, and the
+# RVT library is there only for the ports' driving cell.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+
+FLOW_COMMON := flow/common.tcl scripts/stamp.py tools/tools.mk
+
+# Flow constraints of each level. A step counts every constraints file of its level among its
+# inputs, since the flow file sources the shared one.
+SDC_iqe_channel ?= constraints/iqe_channel_flow.sdc
+SDC_iqe_top ?= constraints/iqe_top_flow.sdc
+constraint_files = $(sort $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc))
+
+.PHONY: all ci pictures clean FORCE
+.PHONY: channel-synth channel-floorplan channel-pdn channel-scan channel-place channel-abstract channel-equivalence channel-taps3
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place
+
+all: channel-place top-place
+
+FORCE:
+
+# Synthesis of one level: $(1) design, $(2) folder, $(3) RTL files, $(4) SDC, $(5) black boxes, $(6) block views
+define synthesis_rule
+$(2)/synth/stamp: FORCE
+	@mkdir -p $(2)/synth
+	@SYNTH_TOP=$(1) SYNTH_DIR=$(2)/synth SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
+	 SYNTH_LIBS="$(CELL_LIBS_SS) $(DRIVER_LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(filter %.lib,$(6))" \
+	 SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	 $(STAMP) $$@ --name $(notdir $(2))-synth --in $(3) $(call constraint_files,$(1)) tools/synth.tcl tools/tools.mk scripts/stamp.py $(6) \
+	   --key "$(SYNTH_DONT_USE) $(5) $(CELL_LIBS_SS)" --out $(2)/synth/synth.v \
+	   -- sh -c '$$(call synthesize,$(2)/synth/synth.log)'
+endef
+
+# One layout stage: $(1) design, $(2) stage, $(3) stage before it, $(4) more inputs.
+# Its inputs are the database or netlist of the stage before, scripts, settings and constraints.
+define stage_rule
+$(BUILD)/$(1)/$(2)/stamp: $(BUILD)/$(1)/$(3)/stamp FORCE
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	@DESIGN=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v \
+	 FLOW_SDC=$(SDC_$(1)) \
+	 $(STAMP) $$@ --name $(1)-$(2) \
+	   --in flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(call constraint_files,$(1)) \
+	   $(BUILD)/$(1)/$(3)/$(if $(filter synth,$(3)),synth.v,$(3).odb) $(4) \
+	   --out $(BUILD)/$(1)/$(2)/$(2).odb $(BUILD)/$(1)/$(2)/$(2).def \
+	   -- sh -c '$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log)'
+endef
+
+# ---- partition
+
+CHANNEL := $(BUILD)/iqe_channel
+CHANNEL_RTL = $(shell $(PYTHON) scripts/rtl_files.py iqe_channel 2>/dev/null)
+
+$(eval $(call synthesis_rule,iqe_channel,$(CHANNEL),$(CHANNEL_RTL),$(SDC_iqe_channel),,))
+$(eval $(call stage_rule,iqe_channel,floorplan,synth,flow/floorplan_iqe_channel.tcl))
+$(eval $(call stage_rule,iqe_channel,pdn,floorplan,))
+$(eval $(call stage_rule,iqe_channel,scan,pdn,))
+$(eval $(call stage_rule,iqe_channel,place,scan,))
+
+channel-synth: $(CHANNEL)/synth/stamp
+channel-floorplan: $(CHANNEL)/floorplan/stamp
+channel-pdn: $(CHANNEL)/pdn/stamp
+channel-scan: $(CHANNEL)/scan/stamp
+channel-place: $(CHANNEL)/place/stamp
+
+# Abstract of the placed partition for the top: LEF, and Liberty written one corner to a session
+CHANNEL_VIEWS := $(CHANNEL)/abstract/iqe_channel.lef $(foreach corner,ss tt ff,$(CHANNEL)/abstract/iqe_channel_$(corner).lib)
+
+$(CHANNEL)/abstract/stamp: $(CHANNEL)/place/stamp FORCE
+	@mkdir -p $(@D)
+	@DESIGN=iqe_channel STAGE=abstract BUILD_DIR=$(CHANNEL) FLOW_SDC=$(SDC_iqe_channel) \
+	 $(STAMP) $@ --name iqe_channel-abstract \
+	   --in flow/abstract.tcl flow/iqe_channel.tcl $(FLOW_COMMON) $(call constraint_files,iqe_channel) $(CHANNEL)/place/place.odb \
+	   --out $(CHANNEL_VIEWS) \
+	   -- sh -c 'for corner in SS TT FF; do CORNER=$$corner; export CORNER; \
+	     $(call layout,flow/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; done'
+
+channel-abstract: $(CHANNEL)/abstract/stamp
+
+# Cell count at TAPS = 3, from a copy of the package in the build folder
+TAPS3 := $(BUILD)/iqe_channel_taps3
+$(TAPS3)/iqe_pkg.sv: rtl/iqe_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int TAPS = )[0-9]+;/\13;/' $< > $@
+	grep -q 'TAPS = 3;' $@
+
+$(eval $(call synthesis_rule,iqe_channel,$(TAPS3),$(shell $(PYTHON) scripts/rtl_files.py iqe_channel --package $(TAPS3)/iqe_pkg.sv),$(SDC_iqe_channel),,))
+$(TAPS3)/synth/stamp: $(TAPS3)/iqe_pkg.sv
+
+channel-taps3: $(TAPS3)/synth/stamp
+	@grep -h '^cells\|^area' $(CHANNEL)/synth/results.txt $(TAPS3)/synth/results.txt 2>/dev/null || true
+
+# Equivalence of the placed netlist with the RTL, with scan held off and the scan outputs left out
+EQUIVALENCE_DIR := $(CHANNEL)/equivalence
+
+$(EQUIVALENCE_DIR)/stamp: $(CHANNEL)/place/stamp $(CHANNEL)/synth/stamp FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --name iqe_channel-equivalence --in $(CHANNEL_RTL) $(CHANNEL)/place/place.v $(CHANNEL)/synth/synth.v \
+	   scripts/drop_ports.py tools/tools.mk tools/equivalence_job.sh --out $(@D)/check.log \
+	   -- sh -c '$(call equivalence_check,iqe_channel,$(@D),$(CHANNEL_RTL),$(CHANNEL)/place/place.v,$(CHANNEL)/synth,clk_dsp clk_ring,scan_en,scan_out)'
+
+channel-equivalence: $(EQUIVALENCE_DIR)/stamp
+
+# ---- top
+
+TOP := $(BUILD)/iqe_top
+TOP_RTL = $(shell $(PYTHON) scripts/rtl_files.py iqe_top 2>/dev/null)
+
+$(eval $(call synthesis_rule,iqe_top,$(TOP),$(TOP_RTL),$(SDC_iqe_top),iqe_channel,$(CHANNEL)/abstract/iqe_channel_ss.lib))
+$(TOP)/synth/stamp: $(CHANNEL)/abstract/stamp
+$(eval $(call stage_rule,iqe_top,floorplan,synth,flow/floorplan_iqe_top.tcl $(CHANNEL_VIEWS)))
+$(eval $(call stage_rule,iqe_top,pdn,floorplan,))
+$(eval $(call stage_rule,iqe_top,scan,pdn,))
+$(eval $(call stage_rule,iqe_top,place,scan,))
+
+top-synth: $(TOP)/synth/stamp
+top-floorplan: $(TOP)/floorplan/stamp
+top-pdn: $(TOP)/pdn/stamp
+top-scan: $(TOP)/scan/stamp
+top-place: $(TOP)/place/stamp
+
+# ---- pictures of the placed levels
+
+pictures:
+	@for level in iqe_channel iqe_top; do \
+	  for stage in floorplan place; do \
+	    def=$(BUILD)/$$level/$$stage/$$stage.def; \
+	    if [ -f $$def ]; then \
+	      DEF=$$def IMAGE=$(BUILD)/$$level/$$stage/$$stage.png QT_QPA_PLATFORM=offscreen \
+	        openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$$level/$$stage/picture.log 2>&1 \
+	        && echo "wrote $(BUILD)/$$level/$$stage/$$stage.png" || { tail -n 20 $(BUILD)/$$level/$$stage/picture.log; exit 1; }; \
+	    fi; \
+	  done; \
+	done
+
+# ---- what CI runs
+
+ci:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel
+	$(SIGNOFF) run signoff/iqe_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+	$(MAKE) channel-place channel-equivalence
+	$(SIGNOFF) run signoff/iqe_channel.toml --early $(CHANNEL)/place/place.def --out $(BUILD)/signoff/ci_channel_early
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/iqe_top.toml --early $(TOP)/synth/synth.v --out $(BUILD)/signoff/ci_top_early
+	$(PYTHON) scripts/check_floorplan.py --def $(CHANNEL)/place/place.def --level iqe_channel \
+	  --settings flow/iqe_channel.tcl --floorplan $(CHANNEL)/floorplan/floorplan.json --chains $(CHANNEL)/scan/chains.json
+	$(PYTHON) scripts/count_vt.py $(CHANNEL)/place/place.def
+
+clean:
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP)

@@ -1,0 +1,21 @@
+# Abstract of the placed partition: LEF and one corner's Liberty, one corner to a session
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(CORNER)
+load_stage place
+read_timing_views $corner
+
+# The model must not count the constraints' driving cell into its arcs (about 25 ps at the clock
+# port), since the top drives the pins itself.
+set ::port_drivers 0
+read_constraints
+
+estimate_parasitics -placement
+
+set lib [file join $stage_dir ${design}_[string tolower $corner].lib]
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers [file join $stage_dir $design.lef]
+}

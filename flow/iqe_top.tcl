@@ -1,0 +1,81 @@
+# Layout settings of the top level
+
+set blocks {iqe_channel}
+
+# floorplan: partitions in two rows facing the spine, the south-east corner notched
+set core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+set edge_margin_x 7.5
+set edge_margin_y 6.0
+set channel_gap 10.0
+set spine 24.0
+set spine_over_notch 8.0
+set revision_b_strip 20.0
+set output_strip 6.0
+set north_row {u_channel_0 u_channel_1 u_channel_2 u_channel_3 u_channel_4}
+set south_row {u_channel_7 u_channel_6 u_channel_5}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edge_margin 4.0
+
+# North edge, west to east, with clk_dsp near the middle and scan ports near their channels. The
+# outer south edge gets no pin at all, which keeps it clear of the notch for revision B.
+set north_pins {ring_in_valid ring_in_data rst_ring_n clk_ring ring_out_valid ring_out_data}
+foreach channel {0 7 1 6} {
+  foreach chain {0 1 2 3} {
+    lappend north_pins "scan_in\[[expr {4 * $channel + $chain}]\]" "scan_out\[[expr {4 * $channel + $chain}]\]"
+  }
+}
+lappend north_pins prof_strobe prof_mask prof_index rst_dsp_n clk_dsp test_mode scan_en
+foreach channel {2 5 3 4} {
+  foreach chain {0 1 2 3} {
+    lappend north_pins "scan_in\[[expr {4 * $channel + $chain}]\]" "scan_out\[[expr {4 * $channel + $chain}]\]"
+  }
+}
+foreach chain {32 33 34 35} {
+  lappend north_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+
+# regions of the pipeline registers are sized for this fill
+set pipeline_fill 0.5
+
+# power grid: straps as {layer width spacing pitch offset}; M6 and M7 cover the whole L
+set top_layer M7
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+set grid_straps [list \
+  [list M5 $strap_width $strap_spacing $strap_pitch $strap_offset] \
+  [list M6 0.288 0.096 10.8 2.0] \
+  [list M7 0.288 0.096 10.8 2.0]]
+# M6 to M7 vias at the default pitch break the via spacing rule
+set grid_cut_pitch {M7 {0.34 0.08}}
+set grid_pin_layers {M7}
+
+# scan: the top's own chains; the partitions' chains are wired in the RTL
+set scan_chains {
+  {32 clk_dsp scan_in[32] scan_out[32]}
+  {33 clk_dsp scan_in[33] scan_out[33]}
+  {34 clk_dsp scan_in[34] scan_out[34]}
+  {35 clk_ring scan_in[35] scan_out[35]}
+}
+
+# a synchronizer's first stage by its register name, and the name of its second stage
+set first_stage {^(.*\.)stage1(\\\[\d+\\\])?$}
+set second_stage {\1stage2\2}
+# the same as a pattern, for scripts/check_floorplan.py
+set first_stage_pattern {*.stage1[$[]*}
+set scan_max_length 2000
+# chains snake through bands of eight rows
+set row_band 2.16
+
+# placement
+set signal_layers M2-M7
+set place_density 0.5
+set max_wire_length 100
+set setup_margin 0
+set max_repair_utilization 80
+set slvt_share_max 0.28

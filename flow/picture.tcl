@@ -1,0 +1,16 @@
+# Picture of a layout from its DEF, for openroad with QT_QPA_PLATFORM=offscreen
+
+set platform $::env(PLATFORM)
+read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef} {
+  read_lef [file join $platform lef $lef]
+}
+foreach lef [glob -nocomplain build/*/abstract/*.lef] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# cells and pins; the supply grid would cover them
+save_image -width 2400 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)
