@@ -268,13 +268,11 @@ module iqe_channel
   always_ff @(posedge clk_dsp) begin
     if (!dsp_rst_n) begin
       out_tvalid <= 1'b0;
+      out_tdata <= '0;
     end else begin
       out_tvalid <= deliver;
+      out_tdata <= deliver ? rotated : '0;
     end
-  end
-
-  always_ff @(posedge clk_dsp) begin
-    out_tdata <= deliver ? rotated : '0;
   end
 
   // Scan chains are stitched in the layout flow.
