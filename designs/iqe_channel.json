@@ -1,0 +1,107 @@
+{
+  "top": "iqe_channel",
+  "files": [
+    "rtl/iqe_pkg.sv",
+    "rtl/iqe_channel.sv",
+    "rtl/iqe_clock_gate.sv",
+    "rtl/iqe_delay_line.sv",
+    "rtl/iqe_dline_ram.sv",
+    "rtl/iqe_profile_ram.sv",
+    "rtl/iqe_profile_store.sv",
+    "rtl/iqe_ring_node.sv",
+    "rtl/iqe_rotator.sv",
+    "rtl/iqe_sync.sv",
+    "rtl/iqe_wl_filter.sv",
+    "rtl/iqe_xfer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_cross_dsp_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_cross_ring_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "iqe_tb",
+    "files": [
+      "rtl/iqe_angle_stage.sv",
+      "rtl/iqe_broadcast.sv",
+      "rtl/iqe_in_pipe.sv",
+      "rtl/iqe_lfsr.sv",
+      "rtl/iqe_load_pipe.sv",
+      "rtl/iqe_out_pipe.sv",
+      "rtl/iqe_pn_gen.sv",
+      "rtl/iqe_reset_dist.sv",
+      "rtl/iqe_ring_master.sv",
+      "rtl/iqe_top.sv",
+      "tb/iqe_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_channel_0",
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=align",
+      "+test=disable",
+      "+test=profiles",
+      "+test=rst_dsp",
+      "+test=rst_ring",
+      "+test=rst_both",
+      "+test=rst_xfer",
+      "+test=shaping",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/iqe_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/iqe_channel.tcl",
+    "sdc": [
+      "constraints/iqe_channel_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,76 @@
+# Revision B: the top with the notch widened by 20 um; the partitions are those of revision A
+include = "signoff/iqe_top.limits.toml"
+design = "designs/iqe_top.json"
+
+[files]
+synth = "build/iqe_top_revb/synth/synth.v"
+def = "build/iqe_top_revb/place/place.def"
+gds = "build/iqe_top_revb/final/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/iqe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqe_top_shift.sdc"]
+
+# hardened partition and the memories inside it
+[[macro]]
+name = "iqe_channel"
+lef = "build/iqe_channel/abstract/iqe_channel.lef"
+gds = "build/iqe_channel/final/final.gds"
+lib = { slow = "build/iqe_channel/abstract/iqe_channel_ss.lib", typical = "build/iqe_channel/abstract/iqe_channel_tt.lib", fast = "build/iqe_channel/abstract/iqe_channel_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# asynchronous inputs and clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "raw resets from outside, each taken by a two-register synchronizer in both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_xfer.req"]
+modes = ["func"]
+reason = "request toggle of the generator settings transfer, taken by a two-register synchronizer in clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_master.u_xfer.started"]
+modes = ["func"]
+reason = "started flag of the transfer's ring end, taken by a two-register synchronizer that holds the clk_dsp end in reset until the ring end is out of it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_xfer.ack_toggle"]
+modes = ["func"]
+reason = "acknowledge toggle of the settings transfer, taken back by a two-register synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.offset_low", "u_ring_master.freq3", "u_ring_master.shape", "u_ring_master.gain", "u_ring_master.noise"]
+modes = ["func"]
+reason = "generator settings stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_channel_*.scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs still in functional use, and inside each partition scan_en keeps them off the flops"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops and stitched after the floorplan, and the RTL drives their scan_out bits low"
