@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Figures are at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and the flow's
+uncertainty; hold is at the fast corner once a clock tree exists. A dash is
+a figure that the stage reached does not have yet. Each row names the
+commit it was made from and its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - r01
+     - fc71a2f
+     - iqe_channel
+     - synthesis, TAPS = 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,910
+     - 3,928 (cells and memories)
+     - r01_synthesis.rst
+   * - r01
+     - fc71a2f
+     - iqe_channel
+     - synthesis, TAPS = 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,753
+     - 4,007 (cells and memories)
+     - r01_synthesis.rst
+   * - r01
+     - fc71a2f
+     - iqe_top
+     - synthesis, own logic
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,144
+     - \-
+     - r01_synthesis.rst
+   * - r02
+     - fc71a2f
+     - iqe_channel
+     - placement (scan, repair)
+     - +56.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 16,549
+     - 4,231 on a 7,366 core
+     - r02_placement.rst
+   * - r02
+     - fc71a2f
+     - iqe_top
+     - placement (scan, repair)
+     - +89.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 18,656
+     - 65,006 on an 83,774 core
+     - r02_placement.rst
