@@ -23,10 +23,9 @@ keeps the latency at 18 cycles, so TAPS stays at 2.
 
 Both counts lie far below the estimate: the partition comes to 59% of the
 planned 27,000 cells. The planned size is corrected to about 16,000 cells
-per partition, not padded. The plan's figure assumed about 0.13 um2 a cell;
-the synthesized cells average 0.14 um2, so the shortfall is in the count of
-logic, chiefly the multipliers, which split at the coefficient's top byte
-into 12 x 8 partial products and need fewer cells than a full 12 x 16 array.
+per partition, not padded. The plan's 27,000 was an estimate made before
+any RTL existed, at about 0.13 um2 a cell; the synthesized cells average
+0.14 um2, so the difference is in the amount of logic, not in cell size.
 The top's own logic, at 12,144 cells, is within 13% of its estimate. The
 whole design holds about 8 x 16,500 + 18,700 = 150,700 placed cells, against
 the requirements' figure of about 230,000.
