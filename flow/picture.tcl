@@ -11,6 +11,10 @@ foreach lef [glob -nocomplain build/*/abstract/*.lef] {
 read_def $::env(DEF)
 
 # cells and pins; the supply grid would cover them
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE)
