@@ -136,15 +136,18 @@ Partition
 
 The partition is sized to 54% utilization, counting standard cells and
 both memories over the core area on the synthesized netlist at the
-floorplan. Scan, the clock tree and repair add 20% to 40% afterwards. First
-estimate: 27,000 cells of about 0.13 um2 and the memories (1,404 and 281
-um2) need 5,196 um2, so 9,620 um2 at 54%, about 92 um wide and 105 um tall.
-The first synthesis replaces this figure (see runs/).
+floorplan. Scan, the clock tree and repair add 20% to 40% afterwards. The
+plan's first estimate was 27,000 cells of about 0.13 um2 and the memories
+(1,404 and 281 um2), 9,620 um2 at 54%, about 92 um wide and 105 um tall. The
+first synthesis gave 15,910 cells at TAPS = 2, 2,277 um2 with the memories'
+1,685 um2, so the floorplan script makes the core 80.1 x 91.8 um (53.8%) on
+an 82.3 x 94.0 um die, at the plan's aspect ratio. The counts for both TAPS
+values and the choice are in runs/.
 
 All pins stand on the edge that faces the top's spine (south in the
 partition's own frame): inputs on its west part, outputs on its east part,
 ``ring_in`` at the west end and ``ring_out`` at the east end. The edge holds
-189 signal pins, one for every ten M5 tracks (48 nm pitch) along 92 um. The
+189 signal pins, one for every nine M5 tracks (48 nm pitch) along 82 um. The
 profile memory stands on one side edge with its pins facing the logic, the
 delay-line memory near the input pins, the filter between the coefficient
 registers and the adder trees, and the rotator between the filter and the
@@ -164,12 +167,17 @@ and 4.
 =============================  ======================  ==============================
 Dimension                      Revision A              Derivation
 =============================  ======================  ==============================
-Bounding box                   515 x 246 um, 2.09:1    5 x 92 + 4 x 10 + 2 x 7.5 wide; 2 x 105 + 24 + 2 x 6 tall
+Bounding box                   466.5 x 223.8 um, 2.08  Five partitions and four channels wide, two partitions and the spine tall, with margins
 Channels between partitions    10 um                   12 um at most
 Spine                          24 um, 8 um over notch  Between the rows; over the notch, between its top and the north row
-Notch                          183 x 127 um, 18.3%     From the strip east of u_channel_5 to the east edge; south row height plus the spine's lower part
+Notch                          166.1 x 115.8 um, 18.4% From the strip east of u_channel_5 to the east edge, and up to 8 um below the north row
 Strip east of u_channel_5      26 um                   20 um for revision B and 6 um for the output stage
 =============================  ======================  ==============================
+
+The plan's first estimate, from the 92 x 105 um partition, was a box of 515
+x 246 um with a notch of 183 x 127 um; the floorplan script derives every
+dimension above from the partition's die and the channel, spine and strip
+widths.
 
 Channels 0 to 4 drive their DAC pins on the notch's north edge and channels
 5 to 7 on its west edge, so the 384 output bits converge on the inner
@@ -179,7 +187,7 @@ middle, the input and broadcast registers, and the output pipeline. The top
 routes M1 to M7 and crosses the partitions on M6 and M7 only.
 
 Revision B widens the notch by a strip 20 um wide along its west edge, to
-203 x 127 um (20.2% of the box). The partitions do not move and their
+186.1 x 115.8 um (20.6% of the box). The partitions do not move and their
 databases and GDS are reused as they are; only the top is floorplanned,
 placed and routed again. Pins on the north and west edges and on the outer
 south and east segments keep their coordinates, so revision A puts no pin
