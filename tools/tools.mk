@@ -8,7 +8,10 @@ SIMULATOR := poppy
 # $(call synthesize,LOG): tools/synth.tcl takes its settings from the environment
 synthesize = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-# $(call layout,SCRIPT,LOG): one stage script in a fresh session
+# $(call layout,SCRIPT,LOG): one stage script in a fresh session. Stages from the clock tree on
+# read the tool's own options from the hooks file.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 # $(call reference,TOP,OUT,FILES,REMOVED_PORTS,LOG): the RTL as a reference for the equivalence check
@@ -27,3 +30,13 @@ equivalence_check = mkdir -p $(2)/in && \
 	sh tools/equivalence_job.sh $(2)/job.yaml $(1) "$(6)" "$(7)" $(EQUIVALENCE_LIBS) && \
 	cd $$(cd $(2) && pwd -P) && \
 	{ $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || { tail -n 30 check.log; exit 1; }; }
+
+# ---- simulations and flat timing of scripts/checks.mk
+
+# Four-state simulation from X with the cells' timing off. The check fills in its file list, bench
+# top and plusargs. Netlists from Liberty carry no time unit, so one is given for them.
+GATE_SIMULATION = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) --seed 1 \
+	-f {files} --top {top} {plusargs}
+
+# One session of a timing script in OpenROAD's commands
+FLAT_TIMER = $(LAYOUT) -exit -no_splash -threads $(THREADS) {script}
