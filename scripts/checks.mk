@@ -1,0 +1,77 @@
+# Checks beside the signoff command: scan shift, reset from X and flat timing, and the whole sign-off
+
+# The Makefile includes this file ahead of its first target, so the default goal is chosen afresh below.
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS = $(BUILD)/checks
+CHECK_LIBERTY = $(CELL_LIBS_SS) $(SLVT_LIBS_SS) $(DRIVER_LIB_SS)
+CHECK_CELLS = --liberty $(CHECK_LIBERTY) --cells $(CHECKS)/cells
+
+# Netlists of the layout under test: the finished one where it exists, else the placed one. The
+# signoff target takes those that the sign-off runs wrote from the layouts they judged.
+layout_netlist = $(firstword $(wildcard $(BUILD)/$(1)/finish/finish.v) $(BUILD)/$(1)/place/place.v)
+CHECK_CHANNEL_NETLIST ?= $(call layout_netlist,iqe_channel)
+CHECK_TOP_NETLIST ?= $(call layout_netlist,iqe_top)
+CHECK_CHANNEL_CHAINS ?= $(BUILD)/iqe_channel/scan/chains.json
+CHECK_TOP_CHAINS ?= $(BUILD)/iqe_top/scan/chains.json
+
+SIGNOFF_RUNS = $(BUILD)/signoff
+
+# Every check is a shell command list that runs all its parts and fails if any failed. The recipes
+# call them directly and not through a second make, which even 'make -n' would start.
+
+# $(call scan_check,CHANNEL_NETLIST,TOP_NETLIST): partition chains at the partition, the top's own
+# chains at the top, where each partition is a stub with one flop for each of its chains, so the
+# top's wiring of the partition chains is shifted too
+scan_check = status=0; \
+	$(PYTHON) scripts/scan_shift.py --level iqe_channel --netlist $(1) --chains $(CHECK_CHANNEL_CHAINS) \
+	  $(CHECK_CELLS) --out $(CHECKS)/scan/iqe_channel --simulator '$(GATE_SIMULATION)' || status=1; \
+	$(PYTHON) scripts/scan_shift.py --level iqe_top --netlist $(2) --chains $(CHECK_TOP_CHAINS) \
+	  --block iqe_channel --block-netlist $(1) --block-chains $(CHECK_CHANNEL_CHAINS) \
+	  $(CHECK_CELLS) --out $(CHECKS)/scan/iqe_top --simulator '$(GATE_SIMULATION)' || status=1; \
+	[ $$status = 0 ]
+
+# $(call reset_check,CHANNEL_NETLIST,TOP_NETLIST): the RTL, both levels' synthesized netlists, then
+# both levels' layout netlists
+reset_check = status=0; \
+	$(PYTHON) scripts/reset_check.py --name rtl --rtl --out $(CHECKS)/reset --simulator '$(GATE_SIMULATION)' || status=1; \
+	$(PYTHON) scripts/reset_check.py --name synth --top-netlist $(TOP)/synth/synth.v --block-netlist $(CHANNEL)/synth/synth.v \
+	  $(CHECK_CELLS) --out $(CHECKS)/reset --simulator '$(GATE_SIMULATION)' || status=1; \
+	$(PYTHON) scripts/reset_check.py --name layout --top-netlist $(2) --block-netlist $(1) \
+	  $(CHECK_CELLS) --out $(CHECKS)/reset --simulator '$(GATE_SIMULATION)' || status=1; \
+	[ $$status = 0 ]
+
+# needs the routed sign-off runs of both levels: their netlists and parasitics
+flat_timing_check = $(PYTHON) scripts/flat_timing.py --top-netlist $(SIGNOFF_RUNS)/iqe_top/layout/final.v \
+	  --block-netlist $(SIGNOFF_RUNS)/iqe_channel/layout/final.v \
+	  --top-parasitics $(SIGNOFF_RUNS)/iqe_top/parasitics --block-parasitics $(SIGNOFF_RUNS)/iqe_channel/parasitics \
+	  --corners SS FF --modes func shift --timer '$(FLAT_TIMER)' --out $(CHECKS)/flat_timing
+
+.PHONY: check-scan check-reset check-flat-timing signoff
+
+check-scan:
+	@$(call scan_check,$(CHECK_CHANNEL_NETLIST),$(CHECK_TOP_NETLIST))
+
+check-reset:
+	@$(call reset_check,$(CHECK_CHANNEL_NETLIST),$(CHECK_TOP_NETLIST))
+
+check-flat-timing:
+	@$(flat_timing_check)
+
+# One level after the other, since the top's run reads the partition's verdict, and then our own
+# checks on the layouts just judged. Every step runs, and only SIGNOFF PASS counts for a level.
+signoff:
+	@mkdir -p $(CHECKS); failed=""; \
+	for level in iqe_channel iqe_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level 2>&1 | tee $(CHECKS)/signoff_$$level.log; \
+	  tail -n 1 $(CHECKS)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	{ $(call scan_check,$(SIGNOFF_RUNS)/iqe_channel/layout/final.v,$(SIGNOFF_RUNS)/iqe_top/layout/final.v); } \
+	  || failed="$$failed check-scan"; \
+	{ $(call reset_check,$(SIGNOFF_RUNS)/iqe_channel/layout/final.v,$(SIGNOFF_RUNS)/iqe_top/layout/final.v); } \
+	  || failed="$$failed check-reset"; \
+	{ $(flat_timing_check); } || failed="$$failed check-flat-timing"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both levels and every own check"
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Flat setup and hold of iqe_top with its partition copies, one timing session for each mode and corner."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_netlist import CheckError, run, tail  # noqa: E402
+
+SCRIPT = os.path.join("scripts", "flat_timing.tcl")
+RESULT = re.compile(r"^FLAT RESULT (\S+) (\S+) setup (-?[0-9.eE+]+) hold (-?[0-9.eE+]+)$", re.M)
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="iqe_top")
+    parser.add_argument("--block", default="iqe_channel")
+    parser.add_argument("--copies", type=int, default=8)
+    parser.add_argument("--top-netlist", default="build/signoff/iqe_top/layout/final.v")
+    parser.add_argument("--block-netlist", default="build/signoff/iqe_channel/layout/final.v")
+    parser.add_argument("--top-parasitics", default="build/signoff/iqe_top/parasitics", help="folder of CORNER.spef")
+    parser.add_argument("--block-parasitics", default="build/signoff/iqe_channel/parasitics", help="folder of CORNER.spef")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--sdc", default="constraints/iqe_top_{mode}.sdc", help="sign-off SDC, {mode} filled in")
+    parser.add_argument("--timer", default=os.environ.get("FLAT_TIMER"), help="command with {script}, as tools/tools.mk gives it")
+    parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
+    parser.add_argument("--dry-run", action="store_true",
+                        help="ideal clocks, parasitics only where their folders exist; never a sign-off result")
+    return parser.parse_args()
+
+
+def main():
+    args = parse_arguments()
+    if not args.timer or "{script}" not in args.timer:
+        raise CheckError("the timer command must hold {script}, as tools/tools.mk gives it")
+    platform = os.environ.get("PLATFORM", "/opt/orfs/flow/platforms/asap7")
+    os.makedirs(args.out, exist_ok=True)
+
+    # every input, before any session starts
+    missing = []
+    for path in (args.top_netlist, args.block_netlist, SCRIPT):
+        if not os.path.isfile(path):
+            missing.append(path)
+    sessions = []
+    for mode in args.modes:
+        sdc = args.sdc.format(mode=mode)
+        if not os.path.isfile(sdc):
+            missing.append(sdc)
+        for corner in args.corners:
+            environment = {
+                "FLAT_TOP": args.top, "FLAT_BLOCK": args.block, "FLAT_COPIES": str(args.copies),
+                "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_SDC": sdc, "PLATFORM": platform,
+                "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_BLOCK_NETLIST": args.block_netlist,
+                "FLAT_REPORT_DIR": args.out, "FLAT_DRY_RUN": "1" if args.dry_run else "0",
+            }
+            if not args.dry_run or os.path.isdir(args.top_parasitics):
+                for key, folder in (("FLAT_TOP_SPEF", args.top_parasitics), ("FLAT_BLOCK_SPEF", args.block_parasitics)):
+                    spef = os.path.join(folder, f"{corner}.spef")
+                    if not os.path.isfile(spef):
+                        missing.append(spef)
+                    environment[key] = spef
+            sessions.append((mode, corner, environment))
+    if missing:
+        raise CheckError("inputs not found (the routed sign-off runs of both levels make them): " + ", ".join(sorted(set(missing))))
+
+    rows = []
+    problems = []
+    for mode, corner, environment in sessions:
+        log = os.path.join(args.out, f"{mode}_{corner}.log")
+        command = args.timer.format(script=SCRIPT)
+        session = {key: value for key, value in os.environ.items() if not key.startswith("FLAT_")}
+        session.update(environment)
+        print(f"flat: {mode} at {corner} (log {log})", flush=True)
+        try:
+            status = run(command, log, args.timeout, f"flat timing {mode} {corner}", shell=True, env=session)
+        except CheckError as error:
+            problems.append(str(error))
+            rows.append((mode, corner, None, None))
+            continue
+        text = open(log, errors="replace").read()
+        found = [match for match in RESULT.findall(text) if match[0] == mode and match[1] == corner]
+        errors = re.findall(r"^FLAT ERROR: .*$", text, re.M)
+        if len(found) != 1:
+            problems.append(f"{mode} {corner}: no result (exit {status})" + ("".join("\n    " + line for line in errors)
+                                                                          or "\n" + tail(log, 15)))
+            rows.append((mode, corner, None, None))
+            continue
+        setup, hold = float(found[0][2]), float(found[0][3])
+        rows.append((mode, corner, setup, hold))
+        if setup < 0 or hold < 0:
+            problems.append(f"{mode} {corner}: negative slack, setup {setup:.1f} ps, hold {hold:.1f} ps")
+        elif status != 0 or errors:
+            problems.append(f"{mode} {corner}: the session ended with {status}" + "".join("\n    " + line for line in errors))
+
+    print(f"{'mode':<6} {'corner':<6} {'setup ps':>10} {'hold ps':>10}")
+    for mode, corner, setup, hold in rows:
+        print(f"{mode:<6} {corner:<6} {'-' if setup is None else f'{setup:.1f}':>10} {'-' if hold is None else f'{hold:.1f}':>10}")
+    label = "DRY RUN, not a sign-off result: " if args.dry_run else ""
+    if problems:
+        raise CheckError(label + "\n  " + "\n  ".join(problems))
+    if args.dry_run:
+        print(f"flat: {label}{len(rows)} sessions with no negative slack")
+        sys.exit(2)
+    print(f"flat: PASS, {len(rows)} sessions with no negative slack")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CheckError as error:
+        print(f"flat: FAIL: {error}")
+        sys.exit(1)

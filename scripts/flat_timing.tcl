@@ -1,0 +1,192 @@
+# Flat timing of iqe_top and its partition copies, one corner and mode a session
+
+proc stop {message} {
+  puts "FLAT ERROR: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
+  return $::env($name)
+}
+
+proc input_file {name} {
+  set path [setting $name]
+  if {![file isfile $path]} { stop "$name: $path not found" }
+  return $path
+}
+
+set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+set top [setting FLAT_TOP]
+set block [setting FLAT_BLOCK]
+set copies_expected [setting FLAT_COPIES]
+set platform [setting PLATFORM]
+set report_dir [setting FLAT_REPORT_DIR]
+set sdc [input_file FLAT_SDC]
+set top_netlist [input_file FLAT_TOP_NETLIST]
+set block_netlist [input_file FLAT_BLOCK_NETLIST]
+set dry_run [expr {[info exists ::env(FLAT_DRY_RUN)] && $::env(FLAT_DRY_RUN) eq "1"}]
+set top_spef ""
+set block_spef ""
+if {!$dry_run || [info exists ::env(FLAT_TOP_SPEF)]} {
+  set top_spef [input_file FLAT_TOP_SPEF]
+  set block_spef [input_file FLAT_BLOCK_SPEF]
+}
+file mkdir $report_dir
+
+# libraries of the corner: LVT and SLVT cells, the RVT port driver, both memories
+set lib_dir [file join $platform lib NLDM]
+set libraries {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [lsort [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]]
+    if {![llength $found]} { stop "no $group $vt Liberty at $corner in $lib_dir" }
+    lappend libraries [lindex $found 0]
+  }
+}
+set found [glob -nocomplain [file join $lib_dir asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]]
+if {![llength $found]} { stop "no RVT INVBUF Liberty at $corner" }
+lappend libraries [lindex $found 0]
+lappend libraries [file join $lib_dir fakeram_256x128.lib] [file join $lib_dir fakeregfile_128x64.lib]
+foreach library $libraries {
+  if {![file isfile $library]} { stop "$library not found" }
+  read_liberty $library
+}
+
+# both levels' netlists, linked flat
+read_verilog $block_netlist
+read_verilog $top_netlist
+if {[catch {link_design $top} message]} { stop "link_design $top: $message" }
+
+set copies [get_cells -quiet -filter "ref_name == $block" *]
+if {[llength $copies] != $copies_expected} {
+  stop "$top holds [llength $copies] copies of $block, not $copies_expected"
+}
+set copy_names [lsort [lmap copy $copies { get_full_name $copy }]]
+puts "flat: $top with $copies_expected copies of $block ([join $copy_names {, }]), $mode mode at $corner"
+
+# Parasitics: the top's own file, then the partition's file once for every copy. Any warning stops
+# the run, since a name that a file holds and the netlist lacks means that the two come from
+# different layouts.
+proc read_parasitics {arguments} {
+  with_output_to_variable messages { set status [catch {read_spef {*}$arguments} error] }
+  puts -nonewline $messages
+  if {$status} { stop "read_spef $arguments: $error" }
+  set warnings [regexp -all -line {^\[WARNING} $messages]
+  if {$warnings} { stop "read_spef $arguments: $warnings warnings" }
+}
+
+if {$top_spef ne ""} {
+  read_parasitics [list $top_spef]
+  foreach copy $copy_names {
+    read_parasitics [list -path $copy $block_spef]
+  }
+  # Drivers whose net has no parasitics: only outputs that drive nothing and tie cells may be among them.
+  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $listing -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $listing -> partial]} {
+    stop "cannot read the parasitic annotation report"
+  }
+  set open {}
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend open $name
+      continue
+    }
+    if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend open $name
+    }
+  }
+  set file [open [file join $report_dir unannotated_${mode}_${corner}.txt] w]
+  puts $file $listing
+  close $file
+  puts "flat: $unannotated drivers without parasitics, [llength $open] of them with loads; $partial only in part"
+  if {[llength $open] || $partial} {
+    stop "drivers with loads and no parasitics or only some: [lrange $open 0 9]"
+  }
+} else {
+  puts "flat: DRY RUN without parasitics, wires count as zero"
+}
+
+# The port budgets of the SDC count from the mean arrival of the built tree, so the tree is taken as
+# built. A dry run on a layout without a tree keeps the clocks ideal.
+set ::clock_tree_built [expr {!$dry_run}]
+with_output_to_variable messages { set status [catch {read_sdc $sdc} error] }
+puts -nonewline $messages
+if {$status} { stop "read_sdc $sdc: $error" }
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} $messages]
+if {$unmatched} { stop "$sdc: $unmatched constraints name nothing in the flat netlist" }
+if {!$dry_run} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "flat: DRY RUN with ideal clocks"
+}
+
+# Crossings inside each partition copy. The partition's own constraints bound them, and the top's do
+# not reach into a block, so the same exceptions are set here on every copy. They must follow any
+# change of the crossing section of constraints/iqe_channel_common.sdc.
+foreach copy $copy_names {
+  set dsp_synchronizers [get_pins -quiet [list $copy/*u_sync_req.stage1*/D $copy/*u_sync_started.stage1*/D]]
+  set ring_synchronizers [get_pins -quiet [list $copy/*u_sync_ack.stage1*/D]]
+  set settings [get_cells -quiet [list $copy/u_ring_node.delay* $copy/u_ring_node.enable*]]
+  set write_buffer [get_cells -quiet [list $copy/u_ring_node.profile_addr* $copy/u_ring_node.profile_data*]]
+  foreach {name group} [list "request and started synchronizers" $dsp_synchronizers "acknowledge synchronizers" $ring_synchronizers \
+                          "settings registers" $settings "profile write buffer" $write_buffer] {
+    if {![llength $group]} { stop "$copy: no $name found" }
+  }
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to $dsp_synchronizers
+  set_false_path -hold -from [get_clocks clk_ring] -to $dsp_synchronizers
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_dsp] -to $ring_synchronizers
+  set_false_path -hold -from [get_clocks clk_dsp] -to $ring_synchronizers
+  set_max_delay 1000 -ignore_clock_latency -from $settings -to [get_clocks clk_dsp]
+  set_false_path -hold -from $settings -to [get_clocks clk_dsp]
+  set_max_delay 1000 -ignore_clock_latency -from $write_buffer -to [get_clocks clk_dsp]
+  set_false_path -hold -from $write_buffer -to [get_clocks clk_dsp]
+}
+
+# Both memories have a typical view only, so their cells carry 10% each way, as in the partition's constraints.
+foreach memory {fakeram_256x128 fakeregfile_128x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$memory]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$memory]
+}
+
+# registers that no clock reaches would drop out of the result unseen
+set registers [all_registers -cells]
+set clocked [all_registers -cells -clock [all_clocks]]
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+if {[llength $clocked] != [llength $registers] || [regexp -nocase {no clock|unclocked} $unclocked]} {
+  puts $unclocked
+  stop "[expr {[llength $registers] - [llength $clocked]}] of [llength $registers] registers have no clock in $mode mode"
+}
+puts "flat: [llength $registers] registers, every one clocked"
+
+# reports
+set prefix [file join $report_dir ${mode}_${corner}]
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance} -digits 1 > ${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance} -digits 1 > ${prefix}_hold.rpt
+report_checks -path_delay max -group_path_count 1000 -slack_max 0 -format end > ${prefix}_setup_failing.rpt
+report_checks -path_delay min -group_path_count 1000 -slack_max 0 -format end > ${prefix}_hold_failing.rpt
+
+proc worst_slack {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  if {![regexp {worst slack(?: max| min)?\s+(-?[0-9.]+|INF|-INF)} $text -> value]} { stop "cannot read the worst $side slack from: $text" }
+  if {$value eq "INF"} { stop "no path is timed on the $side side" }
+  if {$value eq "-INF"} { return -1e30 }
+  return $value
+}
+set setup_ps [worst_slack max]
+set hold_ps [worst_slack min]
+with_output_to_variable total_negative { report_tns -digits 1 }
+puts "flat: $total_negative"
+puts [format "FLAT RESULT %s %s setup %.1f hold %.1f" $mode $corner $setup_ps $hold_ps]
+if {$setup_ps < 0 || $hold_ps < 0} {
+  puts "flat: negative slack in $mode mode at $corner, see ${prefix}_setup_failing.rpt and ${prefix}_hold_failing.rpt"
+  exit 1
+}
+exit 0

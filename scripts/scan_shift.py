@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+"""Shift a pattern through every scan chain of one level's netlist and check it at each scan_out."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_netlist import CheckError, cell_models, model_files, read_json, read_netlist, run, simulator_command, tail  # noqa: E402
+
+BENCH = os.path.join("tests", "scan", "scan_shift_tb.sv")
+MAX_CHAINS = 64
+PATTERN_BITS = 96
+
+# cells that a scan path may pass, and whether they invert
+PASSING = [(re.compile(r"^(BUF|HB)"), 0), (re.compile(r"^(INV|CKINV)"), 1)]
+SCAN_FLOP = re.compile(r"^SDFH")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, help="module of the level, iqe_channel or iqe_top")
+    parser.add_argument("--netlist", required=True, help="scan-stitched netlist of the level")
+    parser.add_argument("--chains", required=True, help="chains.json of the level's scan stage")
+    parser.add_argument("--block", default=None, help="hardened block that the level instantiates, replaced by a stub")
+    parser.add_argument("--block-netlist", default=None, help="netlist that gives the block's ports")
+    parser.add_argument("--block-chains", default=None, help="chains.json of the block, for the clocks of the stub's chains")
+    parser.add_argument("--liberty", nargs="*", default=None, help="Liberty files for the cell models")
+    parser.add_argument("--simulator", default=os.environ.get("GATE_SIMULATION"),
+                        help="command with {files}, {top} and {plusargs}")
+    parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--cells", default=os.path.join("build", "checks", "cells"), help="folder of the cell models")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulation")
+    return parser.parse_args()
+
+
+def load_chains(path):
+    chains = read_json(path, "chain table")
+    if not isinstance(chains, list) or not chains:
+        raise CheckError(f"{path} lists no chain")
+    table = {}
+    for entry in chains:
+        try:
+            output_port = re.fullmatch(r"scan_out\[(\d+)\]", entry["scan_out"])
+            input_port = re.fullmatch(r"scan_in\[(\d+)\]", entry["scan_in"])
+            record = {"chain": int(entry["chain"]), "clock": str(entry["clock"]), "length": int(entry["length"]),
+                      "scan_in": entry["scan_in"], "scan_out": entry["scan_out"],
+                      "first": entry.get("first"), "last": entry.get("last")}
+        except (KeyError, TypeError, ValueError) as error:
+            raise CheckError(f"{path}: cannot read the entry {entry}: {error}")
+        if not output_port or not input_port or record["length"] < 1:
+            raise CheckError(f"{path}: cannot read the entry {entry}")
+        bit = int(output_port.group(1))
+        if bit in table:
+            raise CheckError(f"{path}: two chains end at {entry['scan_out']}")
+        table[bit] = record
+    return table
+
+
+def plain_name(name):
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+class Tracer:
+    """Walks a scan path back from a scan_out bit to a scan_in bit."""
+
+    def __init__(self, module, directions, block):
+        self.module = module
+        self.block = block
+        self.inputs = set(module.port_bits("input"))
+        self.alias = {target: source for target, source in module.assigns}
+        self.drivers = {}
+        self.instances = {}
+        for cell, name, connections in module.instances:
+            self.instances[name] = (cell, connections)
+            pins = directions.get(cell, {})
+            for pin, bits in connections.items():
+                if pins.get(pin) != "output":
+                    continue
+                for index, bit in enumerate(bits):
+                    self.drivers.setdefault(bit, []).append((name, pin, len(bits) - 1 - index))
+
+    def driver(self, net):
+        found = self.drivers.get(net, [])
+        if len(found) != 1:
+            raise CheckError(f"net {net} has {len(found)} drivers")
+        return found[0]
+
+    def trace(self, scan_out):
+        net = scan_out
+        flops = []
+        inversions = 0
+        stubs = 0
+        for _ in range(1000000):
+            if net in self.inputs:
+                return {"scan_in": net, "flops": flops, "inversions": inversions, "stubs": stubs}
+            if net in self.alias:
+                net = self.alias[net]
+                continue
+            if net.startswith("1'b"):
+                raise CheckError(f"{scan_out} is tied to a constant after {len(flops)} flops")
+            name, pin, bit = self.driver(net)
+            cell, connections = self.instances[name]
+            if SCAN_FLOP.match(cell) and pin == "QN":
+                flops.append(plain_name(name))
+                inversions += 1
+                net = self.single(connections, "SI", name)
+                continue
+            if cell == self.block and pin == "scan_out":
+                stubs += 1
+                flops.append(f"{plain_name(name)}/chain{bit}")
+                net = connections["scan_in"][len(connections["scan_in"]) - 1 - bit]
+                continue
+            for pattern, inverts in PASSING:
+                if pattern.match(cell):
+                    inversions += inverts
+                    net = self.single(connections, "A", name)
+                    break
+            else:
+                raise CheckError(f"the scan path to {scan_out} passes {cell} {plain_name(name)} at pin {pin} "
+                                 f"after {len(flops)} flops")
+        raise CheckError(f"the scan path to {scan_out} does not end")
+
+    @staticmethod
+    def single(connections, pin, name):
+        bits = connections.get(pin)
+        if not bits or len(bits) != 1:
+            raise CheckError(f"pin {pin} of {plain_name(name)} is not connected")
+        return bits[0]
+
+
+def block_stub(path, block_module, block_chains):
+    """The block with only its ports and one flop for each of its chains."""
+    chain_clock = {bit: record["clock"] for bit, record in block_chains.items()}
+    lines = [f"module {block_module.name} ({', '.join(block_module.port_order)});"]
+    for name in block_module.port_order:
+        direction = block_module.ports.get(name)
+        if direction is None:
+            raise CheckError(f"port {name} of {block_module.name} has no direction")
+        size = block_module.ranges.get(name)
+        width = f" [{size[0]}:{size[1]}]" if size else ""
+        lines.append(f"  {direction}{width} {name};")
+    widths = block_module.ranges.get("scan_out")
+    if not widths or "scan_in" not in block_module.ranges:
+        raise CheckError(f"{block_module.name} has no scan_in and scan_out buses")
+    size = widths[0] - widths[1] + 1
+    if sorted(chain_clock) != list(range(size)):
+        raise CheckError(f"the block's chain table does not cover scan_out[{size - 1}:0]")
+    lines.append(f"  reg [{size - 1}:0] stage;")
+    lines.append("  assign scan_out = stage;")
+    for bit in range(size):
+        clock = chain_clock[bit]
+        if clock not in block_module.ports:
+            raise CheckError(f"the block has no clock port {clock}")
+        lines.append(f"  always @(posedge {clock}) stage[{bit}] <= scan_in[{bit}];")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def wrapper(path, module, clocks):
+    """scan_dut: the level with both clocks on one shift clock and every other input at 0."""
+    scan_size = module.ranges.get("scan_out")
+    if not scan_size or "scan_in" not in module.ranges:
+        raise CheckError(f"{module.name} has no scan_in and scan_out buses")
+    width = scan_size[0] - scan_size[1] + 1
+    if width > MAX_CHAINS:
+        raise CheckError(f"{module.name} has {width} scan outputs, the bench takes {MAX_CHAINS}")
+    connections = []
+    for name in module.port_order:
+        direction = module.ports[name]
+        if name in clocks:
+            connections.append(f".{name}(clock)")
+        elif name in ("scan_en", "test_mode"):
+            connections.append(f".{name}({name})")
+        elif name == "scan_in":
+            connections.append(f".scan_in(scan_in[{width - 1}:0])")
+        elif name == "scan_out":
+            connections.append(f".scan_out(scan_out[{width - 1}:0])")
+        elif direction == "input":
+            connections.append(f".{name}('0)")
+        else:
+            connections.append(f".{name}()")
+    text = [
+        "module scan_dut (",
+        "  input  logic clock,",
+        "  input  logic scan_en,",
+        "  input  logic test_mode,",
+        f"  input  logic [{MAX_CHAINS - 1}:0] scan_in,",
+        f"  output wire  [{MAX_CHAINS - 1}:0] scan_out",
+        ");",
+        f"  {module.name} level (",
+        "    " + ",\n    ".join(connections),
+        "  );",
+    ]
+    if width < MAX_CHAINS:
+        text.append(f"  assign scan_out[{MAX_CHAINS - 1}:{width}] = '0;")
+    text.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+
+
+def main():
+    args = parse_arguments()
+    os.makedirs(args.out, exist_ok=True)
+    chains = load_chains(args.chains)
+
+    modules = read_netlist(args.netlist)
+    if args.level not in modules:
+        raise CheckError(f"{args.netlist} has no module {args.level}")
+    level = modules[args.level]
+    if args.block and args.block in modules:
+        raise CheckError(f"{args.netlist} holds the block {args.block} itself; give the level's own netlist")
+
+    cells = cell_models(args.cells, args.liberty)
+    files, directions = model_files([level], cells, args.out, skip=(args.block,) if args.block else ())
+
+    # the block's stub
+    stub_file = None
+    if args.block:
+        if not args.block_netlist or not args.block_chains:
+            raise CheckError("a level with a block needs --block-netlist and --block-chains")
+        block_modules = read_netlist(args.block_netlist)
+        if args.block not in block_modules:
+            raise CheckError(f"{args.block_netlist} has no module {args.block}")
+        block_module = block_modules[args.block]
+        directions[args.block] = dict(block_module.ports)
+        stub_file = os.path.join(args.out, f"{args.block}_stub.v")
+        block_stub(stub_file, block_module, load_chains(args.block_chains))
+
+    # chains as the netlist wires them
+    if "scan_out" not in level.ranges or level.ranges["scan_out"][1] != 0:
+        raise CheckError(f"{args.level} has no scan_out bus counted from 0")
+    tracer = Tracer(level, directions, args.block)
+    width = level.ranges["scan_out"][0] + 1
+    rows = []
+    problems = []
+    for bit in range(width):
+        scan_out = f"scan_out[{bit}]"
+        try:
+            found = tracer.trace(scan_out)
+        except CheckError as error:
+            problems.append(str(error))
+            continue
+        listed = chains.get(bit)
+        if listed:
+            if found["stubs"]:
+                problems.append(f"{scan_out} runs through the block, but the chain table lists it as chain {listed['chain']}")
+            if found["scan_in"] != listed["scan_in"]:
+                problems.append(f"{scan_out} starts at {found['scan_in']}, the chain table says {listed['scan_in']}")
+            if len(found["flops"]) != listed["length"]:
+                problems.append(f"{scan_out} passes {len(found['flops'])} flops, the chain table says {listed['length']}")
+            if listed["last"] and found["flops"] and found["flops"][0] != plain_name(listed["last"].replace("\\", "")):
+                problems.append(f"the last flop of {scan_out} is {found['flops'][0]}, the chain table says {listed['last']}")
+            if listed["first"] and found["flops"] and found["flops"][-1] != plain_name(listed["first"].replace("\\", "")):
+                problems.append(f"the first flop of {scan_out} is {found['flops'][-1]}, the chain table says {listed['first']}")
+        elif not (args.block and found["stubs"] == len(found["flops"]) == 1):
+            problems.append(f"{scan_out} is in no chain of the table ({len(found['flops'])} flops)")
+        rows.append((bit, found["scan_in"], len(found["flops"]), found["inversions"] % 2, found["stubs"]))
+    for bit in chains:
+        if bit >= width:
+            problems.append(f"the chain table lists scan_out[{bit}], which the netlist lacks")
+    if problems:
+        raise CheckError("the netlist's chains differ from the table:\n  " + "\n  ".join(problems))
+
+    # bench files
+    table = os.path.join(args.out, "chains.txt")
+    with open(table, "w") as handle:
+        for bit, _, length, inverts, _ in rows:
+            handle.write(f"{bit} {length} {inverts}\n")
+    clocks = sorted({record["clock"] for record in chains.values()} | {"clk_dsp", "clk_ring"})
+    wrapper_file = os.path.join(args.out, "scan_dut.sv")
+    wrapper(wrapper_file, level, [clock for clock in clocks if clock in level.ports])
+    file_list = os.path.join(args.out, "files.f")
+    with open(file_list, "w") as handle:
+        for path in files + ([stub_file] if stub_file else []) + [args.netlist, wrapper_file, BENCH]:
+            handle.write(os.path.abspath(path) + "\n")
+
+    # simulation
+    log = os.path.join(args.out, "simulation.log")
+    command = simulator_command(args.simulator, file_list, "scan_shift_tb", [f"+chains={os.path.abspath(table)}"])
+    with open(os.path.join(args.out, "simulation.cmd"), "w") as handle:
+        handle.write(command + "\n")
+    print(f"scan: {args.level}, {len(rows)} chains from {args.netlist}, simulating (log {log})")
+    status = run(command, log, args.timeout, "scan shift simulation", shell=True)
+    text = open(log, errors="replace").read()
+    results = {int(bit): (int(checked), int(wrong)) for bit, checked, wrong in
+               re.findall(r"^CHAIN (\d+) length \d+ inverts \d+ checked (\d+) wrong (\d+)$", text, re.M)}
+
+    failed = []
+    print(f"{'port bit':>8}  {'scan_in':<12} {'flops':>5}  {'inverts':>7}  {'checked':>7}  {'wrong':>5}")
+    for bit, scan_in, length, inverts, stubs in rows:
+        checked, wrong = results.get(bit, (0, None))
+        note = "  (block stub)" if stubs else ""
+        print(f"{bit:>8}  {scan_in:<12} {length:>5}  {inverts:>7}  {checked:>7}  {'-' if wrong is None else wrong:>5}{note}")
+        if wrong is None or wrong or checked != PATTERN_BITS:
+            failed.append(bit)
+    lines = [line for line in text.splitlines() if line.strip()]
+    if status != 0 or failed or not lines or lines[-1].strip() != "SCAN PASS" or "SCAN FAIL" in text:
+        print(tail(log, 30), end="")
+        raise CheckError(f"scan shift of {args.level} failed (exit {status}, chains at port bits {failed or 'none'} wrong "
+                         f"or unreported), see {log}")
+    print(f"scan: PASS, {len(rows)} chains of {args.level}, {PATTERN_BITS} bits each")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CheckError as error:
+        print(f"scan: FAIL: {error}")
+        sys.exit(1)
