@@ -282,6 +282,34 @@ def close(a, b, slack=10):
     return all(abs(x - y) <= slack for x, y in zip(a, b))
 
 
+def filter_overflow(c, channel, line, word):
+    """(phase, output, sign) of every filter sum of the pair taken in line that leaves the 14-bit range.
+
+    Output 0 is I and 1 is Q. The channel must be at delay 0.
+    """
+    def taken(k):
+        valid, data = c.lanes[k][channel]
+        return model.unpack_pair(data if valid else 0)
+
+    older, newer = taken(line - 1), taken(line)
+    samples_i = older[0::2] + newer[0::2]
+    samples_q = older[1::2] + newer[1::2]
+    h_ii, h_qi, h_iq, h_qq = model.coefficients(word, c.taps)
+    found = set()
+    for phase, n in ((0, 2), (1, 3)):
+        sums = [0, 0]
+        for t in range(c.taps):
+            sums[0] += h_ii[t] * samples_i[n - t] + h_qi[t] * samples_q[n - t]
+            sums[1] += h_iq[t] * samples_i[n - t] + h_qq[t] * samples_q[n - t]
+        for output, total in enumerate(sums):
+            value = model.rnd(total, 14)
+            if value > 8191:
+                found.add((phase, output, 1))
+            elif value < -8192:
+                found.add((phase, output, -1))
+    return found
+
+
 def check_memory_writes(c):
     """Every accepted load reads a profile that the run wrote before the read edge."""
     for n, channel in enumerate(c.sim.channels):
@@ -332,17 +360,21 @@ def workload():
     commits = [c.profile(n, 0, identity_word()) for n in every]
     c.strobe(write_edge(commits[-1], 7) + 10, 0xFF, 0)
 
-    c.master(offset=0x0123_4567, shape=4, gain=2, noise=1)
-
+    # Profile 1 adds three coefficients near +-2 to each output, so that both filter outputs
+    # of every channel saturate on both rails now and then.
     second = []
+    words = {}
     for n in every:
         word = identity_word()
-        for j in c.rng.sample((1, 2, 3, 4, 5, 7), 2):
-            word |= c.rng.choice((0x1000, 0x0C00, 0xF800)) << (16 * j)
+        for j in (1, 2, 3, 4, 5, 7):
+            word |= c.rng.choice((0x7F00, 0x8100)) << (16 * j)
+        words[n] = word
         second.append(write_edge(c.profile(n, 1, word), n))
-        c.read(c.rng.randrange(model.NODES), c.rng.randrange(0x20))
     for n in every:
         c.strobe(second[n] + 10 + 4 * n, 1 << n, 1)
+
+    # the generator settings go out while the profiles switch
+    c.master(offset=0x0123_4567, shape=4, gain=2, noise=1)
 
     switch = max(second) + 60
     for i, index in enumerate((0, 1, 0, 1)):
@@ -355,6 +387,15 @@ def workload():
             assert len(valid_lines(c, n, start, stop)) == stop - start, (c.name, n)
             assert not c.dac[marker + 18][1][n][0] and c.dac[marker + 17][1][n][0], (c.name, n)
         assert stop - start >= 2000
+        for n in every:
+            active = {0: identity_word(), 1: words[n]}
+            loads = [(k, index) for k, (strobe, mask, index) in enumerate(c.strobes) if strobe and (mask >> n) & 1]
+            seen = set()
+            for (line, index), (end, _) in zip(loads, loads[1:] + [(c.cycles - 18, 0)]):
+                for k in range(line, end):
+                    seen |= filter_overflow(c, n, k, active[index])
+            wanted = {(phase, output, sign) for phase in (0, 1) for output in (0, 1) for sign in (-1, 1)}
+            assert wanted <= seen, (c.name, n, sorted(wanted - seen))
 
     c.check = check
     return c.finish(switch + 400)
@@ -751,7 +792,9 @@ def rst_xfer():
             x = pass_edge(commit, profile_channel + 1)
             assert x == pass_edge(toggle, settings_channel + 1)
 
+            # the outputs checked after the previous load end at its load + 30
             start = 10 * x + offset
+            assert not sweeps or start > sweeps[-1][4] + 30, (c.name, start)
             stop = start + 80
             c.hold_reset(start, stop, dsp=(kind == "dsp"), ring=(kind == "ring"))
             resend = ring_release(stop)
@@ -763,7 +806,6 @@ def rst_xfer():
             c.resume(max(c.cursor, resend - 4))
             c.strobe(load, 0x11, 0)
             sweeps.append((kind, offset, word, start, load))
-            c.resume(max(c.cursor, (load + 20) // 10))
 
     def check(c):
         check_memory_writes(c)
@@ -906,7 +948,6 @@ def ring():
     for node in range(8, 1, -1):
         for address, data in chosen[node].items():
             read(node, address, data & 1 if address == CTRL else data)
-        read(node, STATUS, 0)
 
     # headers: HOP above 8, DONE already set, bits 6:5
     for header, returned in ((0x09, 0x00), (0x8C, 0x83), (0x6F, 0x66), (0x11, 0x11)):
@@ -934,19 +975,39 @@ def ring():
     assert x == pass_edge(setting, 2)
     expect.append((c.read(2, STATUS), 0x90, 0x02, 0x01))
     start = 10 * x - 2
-    stop = start + 400
-    c.hold_reset(start, stop, ring=False)
     data3 = PROF_DATA + (3 * 6 + 1) % 16
     for address, data in ((data3, 0x99), (PROF_ADDR, 0x98), (COMMIT, 0)):
         write(6, address, data, 0x03)
-    read(6, STATUS, 0x03)
     read(6, data3, chosen[6][data3])
     read(0, MASTER_STATUS, 0x02)
-    write(2, DELAY, 0x24)
-    read(2, STATUS, 0x02)
-    c.cursor = max(c.cursor, ring_release(stop) + 4)
+
+    # every channel node shows DSPRST (and node 6 BUSY) and stores a settings write
+    held = {node: rng.getrandbits(8) for node in range(1, 9)}
+    for node in range(8, 0, -1):
+        read(node, STATUS, 0x03 if node == 6 else 0x02)
+        write(node, DELAY, held[node])
+
+    # The crossings come out of reset at clk_ring edge release and resend at once. A DELAY
+    # write that reaches node 8 one edge later waits as pending until the resend completes.
+    # A profile byte that reaches node 4 one edge later starts no transfer, so node 4 shows
+    # no XFER four edges after it. Node 4 sent an odd number of transfers before the reset,
+    # so a REQ that the reset failed to clear would also show there as XFER.
+    sent = [line for line, header, address, _ in c.frames
+            if header == 4 and address in (DELAY, CTRL) and pass_edge(line, 4) < x]
+    assert len(sent) % 2 == 0
+    release = c.cursor + 10
+    stop = 10 * (release - 5) + 4
+    assert ring_release(stop) == release
+    c.hold_reset(start, stop, ring=False)
+    data4 = PROF_DATA + (3 * 4 + 1) % 16
+    write(8, DELAY, held[8] ^ 0x01)
+    write(4, data4, chosen[4][data4] ^ 0xFF)
+    read(4, STATUS, 0x00)
+    late = [line for line, _, _, _ in expect[-3:]]
+    assert [pass_edge(line, node) for line, node in zip(late, (8, 4, 4))] == [release + 1, release + 1, release + 5]
+    c.cursor = max(c.cursor, release + 4)
     read(6, STATUS, 0x00)
-    read(2, DELAY, 0x24)
+    read(2, DELAY, held[2])
     read(2, CTRL, 0)
     write(6, data3, 0x99)
     write(6, COMMIT, 0)

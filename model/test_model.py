@@ -84,14 +84,25 @@ def test_odd_delay_reads_two_words():
     older = model.pack_pair((1, 2, 3, 4))
     newer = model.pack_pair((5, 6, 7, 8))
     dsp.history.extend([(1, older), (0, newer)])
-    dsp.delay = 1
+    dsp.delay = dsp.delay_last = 1
     valid, data = dsp.delayed_word()
     assert valid == 1 and model.unpack_pair(data) == (3, 4, 5, 6)
-    dsp.delay = 2
+    dsp.delay = dsp.delay_last = 2
     assert dsp.delayed_word() == (1, older)
-    dsp.delay = 3
+    dsp.delay = dsp.delay_last = 3
     valid, data = dsp.delayed_word()
     assert valid == 0 and model.unpack_pair(data) == (0, 0, 1, 2)
+
+
+def test_odd_delay_older_word_follows_previous_delay():
+    dsp = channel()
+    dsp.history.clear()
+    words = [model.pack_pair((k, k, k, k)) for k in range(1, 5)]
+    dsp.history.extend([(1, word) for word in words])
+    dsp.delay = 1
+    dsp.delay_last = 3
+    valid, data = dsp.delayed_word()
+    assert valid == 1 and model.unpack_pair(data) == (2, 2, 4, 4)
 
 
 def test_reset_chain_counts():
