@@ -82,3 +82,15 @@ commit it was made from and its record.
      - 18,656
      - 65,006 on an 83,774 core
      - r02_placement.rst
+   * - r03
+     - b1969a0
+     - both
+     - mutants, coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r03_mutants.rst
