@@ -1,6 +1,7 @@
 # Build of Menai-IQE: synthesis, layout stages and checks of iqe_channel and iqe_top
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 THREADS ?= 4
 PLATFORM ?= /opt/orfs/flow/platforms/asap7
@@ -26,6 +27,7 @@ EQUIVALENCE_LIBS := $(CELL_LIBS_SS) $(SLVT_LIBS_SS) $(MACRO_LIBS)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 
 FLOW_COMMON := flow/common.tcl scripts/stamp.py tools/tools.mk
+LATE_COMMON := flow/corners.tcl $(LAYOUT_HOOKS)
 
 # Flow constraints of each level. A step counts every constraints file of its level among its
 # inputs, since the flow file sources the shared one.
@@ -35,7 +37,8 @@ constraint_files = $(sort $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc))
 
 .PHONY: all ci pictures clean FORCE
 .PHONY: channel-synth channel-floorplan channel-pdn channel-scan channel-place channel-abstract channel-equivalence channel-taps3
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place
+.PHONY: channel-cts channel-route channel-eco channel-finish channel-gds
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-finish top-gds
 
 all: channel-place top-place
 
@@ -67,6 +70,25 @@ $(BUILD)/$(1)/$(2)/stamp: $(BUILD)/$(1)/$(3)/stamp FORCE
 	   -- sh -c '$$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log)'
 endef
 
+# GDS of one level from its finished DEF: $(1) design, $(2) LEF and $(3) GDS of hardened blocks.
+# The memories have no layout and stay empty cells.
+KLAYOUT ?= klayout
+KIT_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+KIT_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+GDS_BLACK_BOXES := fakeram_* fakeregfile_*
+
+define gds_rule
+$(BUILD)/$(1)/final/stamp: $(BUILD)/$(1)/finish/stamp FORCE
+	@mkdir -p $(BUILD)/$(1)/final
+	@$(STAMP) $$@ --name $(1)-gds --in $(BUILD)/$(1)/finish/finish.def scripts/gds_merge.py $(KIT_LEFS) $(KIT_GDS) $(2) $(3) \
+	   --key "$(GDS_BLACK_BOXES)" --out $(BUILD)/$(1)/final/final.gds \
+	   -- sh -c '$(KLAYOUT) -zz -r scripts/gds_merge.py -rd def=$(BUILD)/$(1)/finish/finish.def \
+	     -rd out=$(BUILD)/$(1)/final/final.gds -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	     -rd lefs="$(KIT_LEFS) $(2)" -rd gds="$(KIT_GDS)" -rd blocks="$(3)" -rd black_boxes="$(GDS_BLACK_BOXES)" \
+	     > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/gds.log; exit 1; }'
+endef
+
 # ---- partition
 
 CHANNEL := $(BUILD)/iqe_channel
@@ -77,21 +99,33 @@ $(eval $(call stage_rule,iqe_channel,floorplan,synth,flow/floorplan_iqe_channel.
 $(eval $(call stage_rule,iqe_channel,pdn,floorplan,))
 $(eval $(call stage_rule,iqe_channel,scan,pdn,))
 $(eval $(call stage_rule,iqe_channel,place,scan,))
+$(eval $(call stage_rule,iqe_channel,cts,place,$(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_channel,route,cts,$(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_channel,eco,route,$(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_channel,finish,eco,$(LATE_COMMON)))
 
 channel-synth: $(CHANNEL)/synth/stamp
 channel-floorplan: $(CHANNEL)/floorplan/stamp
 channel-pdn: $(CHANNEL)/pdn/stamp
 channel-scan: $(CHANNEL)/scan/stamp
 channel-place: $(CHANNEL)/place/stamp
+channel-cts: $(CHANNEL)/cts/stamp
+channel-route: $(CHANNEL)/route/stamp
+channel-eco: $(CHANNEL)/eco/stamp
+channel-finish: $(CHANNEL)/finish/stamp
 
-# Abstract of the placed partition for the top: LEF, and Liberty written one corner to a session
+$(eval $(call gds_rule,iqe_channel,,))
+channel-gds: $(CHANNEL)/final/stamp
+
+# Abstract of the routed partition for the top: LEF, and Liberty written one corner to a session
 CHANNEL_VIEWS := $(CHANNEL)/abstract/iqe_channel.lef $(foreach corner,ss tt ff,$(CHANNEL)/abstract/iqe_channel_$(corner).lib)
 
-$(CHANNEL)/abstract/stamp: $(CHANNEL)/place/stamp FORCE
+$(CHANNEL)/abstract/stamp: $(CHANNEL)/finish/stamp FORCE
 	@mkdir -p $(@D)
 	@DESIGN=iqe_channel STAGE=abstract BUILD_DIR=$(CHANNEL) FLOW_SDC=$(SDC_iqe_channel) \
 	 $(STAMP) $@ --name iqe_channel-abstract \
-	   --in flow/abstract.tcl flow/iqe_channel.tcl $(FLOW_COMMON) $(call constraint_files,iqe_channel) $(CHANNEL)/place/place.odb \
+	   --in flow/abstract.tcl flow/iqe_channel.tcl $(FLOW_COMMON) $(call constraint_files,iqe_channel) \
+	   $(CHANNEL)/finish/finish.odb $(CHANNEL)/finish/iqe_channel.spef \
 	   --out $(CHANNEL_VIEWS) \
 	   -- sh -c 'for corner in SS TT FF; do CORNER=$$corner; export CORNER; \
 	     $(call layout,flow/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; done'
@@ -133,33 +167,51 @@ $(eval $(call stage_rule,iqe_top,floorplan,synth,flow/floorplan_iqe_top.tcl $(CH
 $(eval $(call stage_rule,iqe_top,pdn,floorplan,))
 $(eval $(call stage_rule,iqe_top,scan,pdn,))
 $(eval $(call stage_rule,iqe_top,place,scan,))
+$(eval $(call stage_rule,iqe_top,cts,place,$(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_top,route,cts,$(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_top,eco,route,$(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_top,finish,eco,$(LATE_COMMON)))
+$(eval $(call gds_rule,iqe_top,$(CHANNEL)/abstract/iqe_channel.lef,$(CHANNEL)/final/final.gds))
+$(TOP)/final/stamp: $(CHANNEL)/final/stamp $(CHANNEL)/abstract/stamp
 
 top-synth: $(TOP)/synth/stamp
 top-floorplan: $(TOP)/floorplan/stamp
 top-pdn: $(TOP)/pdn/stamp
 top-scan: $(TOP)/scan/stamp
 top-place: $(TOP)/place/stamp
+top-cts: $(TOP)/cts/stamp
+top-route: $(TOP)/route/stamp
+top-eco: $(TOP)/eco/stamp
+top-finish: $(TOP)/finish/stamp
+top-gds: $(TOP)/final/stamp
 
-# ---- pictures of the placed levels
+# ---- pictures of the floorplan, placement and finished layout of each level; the latest goes to
+# build/pictures
+
+PICTURES := $(BUILD)/pictures
+PICTURE_WIDTH ?= 1200
 
 pictures:
+	@mkdir -p $(PICTURES)
 	@for level in iqe_channel iqe_top; do \
-	  for stage in floorplan place; do \
+	  for stage in floorplan place finish; do \
 	    def=$(BUILD)/$$level/$$stage/$$stage.def; \
 	    if [ -f $$def ]; then \
-	      DEF=$$def IMAGE=$(BUILD)/$$level/$$stage/$$stage.png QT_QPA_PLATFORM=offscreen \
+	      DEF=$$def IMAGE=$(BUILD)/$$level/$$stage/$$stage.png WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	        openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$$level/$$stage/picture.log 2>&1 \
 	        && echo "wrote $(BUILD)/$$level/$$stage/$$stage.png" || { tail -n 20 $(BUILD)/$$level/$$stage/picture.log; exit 1; }; \
+	      cp $(BUILD)/$$level/$$stage/$$stage.png $(PICTURES)/$$level.png; \
 	    fi; \
 	  done; \
 	done
+	@ls $(PICTURES)/*.png
 
 # ---- what CI runs
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel
-	$(SIGNOFF) run signoff/iqe_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_channel
+	$(SIGNOFF) run signoff/iqe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) channel-place channel-equivalence
 	$(SIGNOFF) run signoff/iqe_channel.toml --early $(CHANNEL)/place/place.def --out $(BUILD)/signoff/ci_channel_early
 	$(MAKE) top-synth

@@ -75,9 +75,9 @@ proc under_strap {layer position} {
   return 0
 }
 
-# Ports spread evenly over a stretch of one edge, each on a free track of its layer at least two
-# tracks from the last. The edge is {x y} with "-" for the coordinate that runs from start to
-# finish, and inward points into the die, which also serves the notch's inner edges.
+# Ports spread evenly over a stretch of one edge, each on a free track of its layer at least
+# pin_min_tracks tracks from the last. The edge is {x y} with "-" for the coordinate that runs
+# from start to finish, and inward points into the die, which also serves the notch's inner edges.
 proc place_pin_row {ports layer edge inward start finish} {
   set track_offset 0.012
   set track_pitch 0.048
@@ -94,7 +94,9 @@ proc place_pin_row {ports layer edge inward start finish} {
   foreach port $ports {
     set position [expr {$start + $index * $step}]
     set track [expr {round(($position - $track_offset) / $track_pitch)}]
-    if {$taken ne "" && ($track - $taken) * $direction < 2} { set track [expr {$taken + 2 * $direction}] }
+    if {$taken ne "" && ($track - $taken) * $direction < $::pin_min_tracks} {
+      set track [expr {$taken + $::pin_min_tracks * $direction}]
+    }
     while {[under_strap $layer [expr {$track_offset + $track * $track_pitch}]]} { incr track $direction }
     set taken $track
     set along [expr {$track_offset + $track * $track_pitch}]

@@ -24,13 +24,13 @@ set profile [instance_of_master fakeram_256x128]
 set width [microns [[$profile getMaster] getWidth]]
 set height [microns [[$profile getMaster] getHeight]]
 set x [expr {$core_left + floor(($core_width - $width) / $site_width) * $site_width}]
-set y [expr {$core_bottom + floor(($core_height - $height) / $row_height) * $row_height}]
+set y [expr {floor(($core_top - $height) / $macro_step) * $macro_step}]
 place_fixed $profile $x $y R0
 
 # Delay-line memory flush with the west edge, just above the input pins. Mirrored, so that its pins
 # face east towards the port registers and the filter.
 set dline [instance_of_master fakeregfile_128x64]
-set y [expr {$core_bottom + round($dline_ram_lift / $row_height) * $row_height}]
+set y [expr {max(ceil($core_bottom / $macro_step), round(($core_bottom + $dline_ram_lift) / $macro_step)) * $macro_step}]
 place_fixed $dline $core_left $y MY
 
 # All pins in one row on the south edge, in the order of pin_order from west to east

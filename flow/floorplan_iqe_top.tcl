@@ -39,15 +39,28 @@ puts [format "outline: %.3f x %.3f um (%.2f:1), notch %.3f x %.3f um (%.1f%% of 
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width - $notch_x}] $notch_y \
   [expr {100 * $notch_area / $box_area}] [expr {$north_y - $south_y - $part_height}] [expr {$north_y - $notch_y}]]
 
+# The first site at or after x where the partition's M5 pins fall on the top's M5 tracks. Off
+# them, the router reaches each pin through M6 and the landings of neighbouring pins collide.
+proc on_pin_tracks {x turned} {
+  global site_width part_width block_pin_pitch block_pin_offset
+  set nm [expr {round($block_pin_pitch * 1000)}]
+  for {set step 0} {$step < 1000} {incr step} {
+    set candidate [expr {[on_sites $x] + $step * $site_width}]
+    set pin [expr {$turned ? $candidate + $part_width - 2 * $block_pin_offset : $candidate}]
+    if {round($pin * 1000) % $nm == 0} { return $candidate }
+  }
+  fail "no site near $x puts the partition's pins on tracks"
+}
+
 # partitions: the north row west to east as drawn, the south row turned, so that it faces north
 set column 0
 foreach name $north_row {
-  place_fixed [$block findInst $name] [on_sites [expr {$edge_margin_x + $column * $column_pitch}]] $north_y R0
+  place_fixed [$block findInst $name] [on_pin_tracks [expr {$edge_margin_x + $column * $column_pitch}] 0] $north_y R0
   incr column
 }
 set column 0
 foreach name $south_row {
-  place_fixed [$block findInst $name] [on_sites [expr {$edge_margin_x + $column * $column_pitch}]] $south_y R180
+  place_fixed [$block findInst $name] [on_pin_tracks [expr {$edge_margin_x + $column * $column_pitch}] 1] $south_y R180
   incr column
 }
 foreach name [concat $north_row $south_row] {
@@ -74,9 +87,9 @@ foreach channel {0 1 2 3 4 5 6 7} {
 set m $pin_edge_margin
 place_pin_row [ports_of_groups $sample_groups] $pin_layer_horizontal {0 -} {1 0} \
   [expr {$die_height - $c - $m}] [expr {$c + $m}]
-place_pin_row [ports_of_groups $north_dacs] $pin_layer_vertical [list - $notch_y] {0 1} \
+place_pin_row [ports_of_groups $north_dacs] $pin_layer_vertical [list - [expr {$notch_y + $notch_pin_inset}]] {0 1} \
   [expr {$notch_x + $c + $m}] [expr {$die_width - $c - $m}]
-place_pin_row [ports_of_groups $south_dacs] $pin_layer_horizontal [list $notch_x -] {-1 0} \
+place_pin_row [ports_of_groups $south_dacs] $pin_layer_horizontal [list [expr {$notch_x - $notch_pin_inset}] -] {-1 0} \
   [expr {$notch_y - $m}] [expr {$c + $m}]
 place_pin_row [ports_of_groups $north_pins] $pin_layer_vertical [list - $die_height] {0 -1} \
   [expr {$c + $m}] [expr {$die_width - $c - $m}]
@@ -195,7 +208,7 @@ pipeline_region load1 [instances_named u_load_pipe_*.stage1_*] x $low $high -1 [
 # the generator in the middle of the spine, under the middle of the north row
 set generator [instances_named u_pn_gen.*]
 set middle [expr {$edge_margin_x + 2 * $column_pitch + $part_width / 2}]
-set length 60.0
+set length $generator_length
 set depth [expr {[scan_area $generator] / $pipeline_fill / $length}]
 pipeline_region generator $generator x [expr {$middle - $length / 2}] [expr {$middle + $length / 2}] 1 \
   [expr {$spine_middle - $depth / 2}]

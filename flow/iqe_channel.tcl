@@ -8,7 +8,13 @@ set macro_halo 2.0
 set tap_distance 25
 set pin_layer M5
 set pin_edge_margin 3.0
+# Pins stand at least four tracks apart. At two, the top's wires that drop onto neighbouring pins
+# from M6 break the end-of-line rules there.
+set pin_min_tracks 4
 set dline_ram_lift 9.0
+# Memories stand on multiples of 2.16 um, where the rows (0.27 um) meet the M4 tracks (0.048 um)
+# of their pins. Off that grid the router finds no access to any of their pins.
+set macro_step 2.16
 
 # south edge, west to east: ring input, inputs, clk_dsp near the middle, outputs, ring output
 set pin_order {
@@ -53,3 +59,31 @@ set max_wire_length 60
 set setup_margin 0
 set max_repair_utilization 80
 set slvt_share_max 0.28
+
+# clock tree
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+# Slew aim at the register pins at SS, in ps. Routed leaves came out at twice the builder's estimate,
+# and sign-off allows 60 ps at TT.
+set clock_max_slew 35
+set clock_max_skew 25
+set memory_clock_pins {clk rclk wclk}
+# Sign-off reads hold inside the partition a few ps worse once the top is timed flat.
+set hold_margin 5
+
+# routing
+set clock_layers M2-M5
+set route_adjustments {M2 0.3 M3-M5 0.2}
+# detailed routing starts only within this much of closure, in ps
+set route_slack_floor -20
+set route_gate_skip {}
+
+# finish
+set finish_from eco
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO on the extracted routes, in ps: sign-off extracts anew and reads hold a little differently
+set eco_hold_margin 8

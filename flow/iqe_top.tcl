@@ -15,9 +15,16 @@ set revision_b_strip 20.0
 set output_strip 6.0
 set north_row {u_channel_0 u_channel_1 u_channel_2 u_channel_3 u_channel_4}
 set south_row {u_channel_7 u_channel_6 u_channel_5}
+# M5 tracks of the partitions' pins, as the partition lays them from its own origin
+set block_pin_pitch 0.048
+set block_pin_offset 0.012
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_edge_margin 4.0
+set pin_min_tracks 2
+# The router takes the notch for an obstruction, and a pin that touches it breaks the end-of-line
+# and short rules on every DAC lane, so these pins stand just inside the die.
+set notch_pin_inset 0.1
 
 # North edge, west to east, with clk_dsp near the middle and scan ports near their channels. The
 # outer south edge gets no pin at all, which keeps it clear of the notch for revision B.
@@ -37,8 +44,10 @@ foreach chain {32 33 34 35} {
   lappend north_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
-# regions of the pipeline registers are sized for this fill
-set pipeline_fill 0.5
+# Regions of the pipeline registers are sized for this fill. At 0.5 the generator's region had no
+# room left for the hold buffers of its scan paths.
+set pipeline_fill 0.4
+set generator_length 80.0
 
 # power grid: straps as {layer width spacing pitch offset}; M6 and M7 cover the whole L
 set top_layer M7
@@ -47,10 +56,12 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.2
+# Each partition's current enters its M5 straps where the M6 straps cross them. At 0.288 um every
+# 10.8 um the top alone dropped 4% (1.25% allowed); wide M6 straps every 2.7 um bring it to 1.2%.
 set grid_straps [list \
   [list M5 $strap_width $strap_spacing $strap_pitch $strap_offset] \
-  [list M6 0.288 0.096 10.8 2.0] \
-  [list M7 0.288 0.096 10.8 2.0]]
+  [list M6 0.544 0.096 2.7 2.0] \
+  [list M7 0.544 0.096 5.4 2.0]]
 # M6 to M7 vias at the default pitch break the via spacing rule
 set grid_cut_pitch {M7 {0.34 0.08}}
 set grid_pin_layers {M7}
@@ -79,3 +90,32 @@ set max_wire_length 100
 set setup_margin 0
 set max_repair_utilization 80
 set slvt_share_max 0.28
+
+# clock tree
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+# Slew aim at the register pins at SS, in ps. Routed leaves came out at twice the builder's estimate,
+# and sign-off allows 60 ps at TT.
+set clock_max_slew 35
+set clock_max_skew 25
+set memory_clock_pins {}
+set hold_margin 0
+
+# routing: over the partitions only M6 and M7 are free, since their abstracts block M1 to M5
+set clock_layers M2-M7
+set route_adjustments {M2 0.3 M3-M7 0.2}
+# detailed routing starts only within this much of closure, in ps
+set route_slack_floor -20
+# Test controls of the partitions: the flow gives scan_en a whole clk_dsp cycle at each level, which
+# the two levels together cannot meet, and sign-off times it only in shift mode.
+set route_gate_skip {u_channel_*/scan_en u_channel_*/test_mode}
+
+# ECO on the extracted routes, in ps
+set eco_hold_margin 3
+
+# finish
+set finish_from eco
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -3,7 +3,7 @@ design = "designs/iqe_channel.json"
 
 [files]
 synth = "build/iqe_channel/synth/synth.v"
-def = "build/iqe_channel/place/place.def"
+def = "build/iqe_channel/finish/finish.def"
 gds = "build/iqe_channel/final/final.gds"
 
 # modes

@@ -3,7 +3,7 @@ design = "designs/iqe_top.json"
 
 [files]
 synth = "build/iqe_top/synth/synth.v"
-def = "build/iqe_top/place/place.def"
+def = "build/iqe_top/finish/finish.def"
 gds = "build/iqe_top/final/final.gds"
 
 # modes
