@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something, newest last. Figures are at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and the flow's
 uncertainty; hold is at the fast corner once a clock tree exists. A dash is
-a figure that the stage reached does not have yet. Each row names the
+a figure that the stage reached does not have yet. The RTL is frozen at
+commit 9901c70; a later change to it needs a reason from a report, a review
+or a failing test, recorded here. Each row names the
 commit it was made from and its record.
 
 .. list-table::
@@ -94,3 +96,39 @@ commit it was made from and its record.
      - \-
      - \-
      - r03_mutants.rst
+   * - r04
+     - 48ee2ee
+     - iqe_channel
+     - GDS, SIGNOFF PASS
+     - +49.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 18,732
+     - 2,719 cells, 7,743 die
+     - r04_channel_signoff.rst
+   * - r05
+     - 48ee2ee
+     - iqe_top
+     - GDS, SIGNOFF PASS
+     - +49.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 23,910
+     - 3,259 cells, 104,527 die
+     - r05_top_signoff.rst
+   * - r06
+     - 48ee2ee
+     - both
+     - flat timing, scan, reset
+     - +48.7 (flat)
+     - 0
+     - +7.2 (flat)
+     - \-
+     - \-
+     - \-
+     - \-
+     - r06_own_checks.rst
