@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+"""Assemble the hand-off folder of each revision from the built and signed-off files."""
+
+import argparse
+import csv
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
+PARTITION = "iqe_channel"
+TOP = "iqe_top"
+
+# build folder and sign-off run of the top in each revision; the partition is shared
+REVISIONS = {
+    "A": {"top_dir": "iqe_top", "signoff": "iqe_top"},
+    "B": {"top_dir": "iqe_top_revb", "signoff": "iqe_top_revb"},
+}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def level_files(build, level, level_dir, signoff_dir):
+    """Hand-off name and source of every file of one level."""
+    files = {
+        f"gds/{level}.gds": f"{build}/{level_dir}/final/final.gds",
+        f"lef/{level}.lef": f"{build}/{level_dir}/abstract/{level}.lef",
+        f"netlist/{level}.v": f"{signoff_dir}/layout/final.v",
+    }
+    for corner in CORNERS:
+        files[f"lib/{level}_{corner}.lib"] = f"{build}/{level_dir}/abstract/{level}_{corner}.lib"
+        files[f"spef/{level}_{corner}.spef"] = f"{signoff_dir}/parasitics/{corner.upper()}.spef"
+    for mode in MODES + ("common",):
+        files[f"sdc/{level}_{mode}.sdc"] = f"constraints/{level}_{mode}.sdc"
+    return files
+
+
+def check_signoff(signoff_dir, build, def_path, gds_path):
+    """Problems that keep a sign-off run from vouching for the files handed off."""
+    report_path = os.path.join(signoff_dir, "report.json")
+    if not os.path.exists(report_path):
+        return [f"{report_path} is missing"]
+    with open(report_path) as handle:
+        report = json.load(handle)
+    problems = []
+    if report.get("verdict") != "PASS":
+        problems.append(f"{report_path}: verdict {report.get('verdict')}, not PASS")
+    inputs = report.get("inputs", {})
+    for path in (def_path, gds_path):
+        if os.path.relpath(path) not in inputs:
+            problems.append(f"{report_path}: the run did not judge {path}")
+    # Every built file that the run read must still be the one it read.
+    for path, digest in sorted(inputs.items()):
+        if not path.startswith(build.rstrip("/") + "/"):
+            continue
+        if not os.path.exists(path):
+            problems.append(f"{path}, judged by {report_path}, is missing")
+        elif sha256(path) != digest:
+            problems.append(f"{path} has changed since {report_path} judged it")
+    return problems
+
+
+def die_outline(text):
+    match = re.search(r"^DIEAREA\s+(.*?);", text, re.M)
+    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1))]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return points
+
+
+def inside(points, x, y):
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def outline_edges(points):
+    """Edges of a rectilinear outline with their names. An edge inside the bounding box is one of
+    the notch's, named by the side of the notch that it forms."""
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    box = (min(xs), min(ys), max(xs), max(ys))
+    opposite = {"north": "south", "south": "north", "east": "west", "west": "east"}
+    edges = []
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (x0, y0) == (x1, y1):
+            continue
+        middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+        if y0 == y1:
+            facing = "north" if not inside(points, middle[0], y0 + 0.5) else "south"
+            outer = y0 in (box[1], box[3])
+        else:
+            facing = "east" if not inside(points, x0 + 0.5, middle[1]) else "west"
+            outer = x0 in (box[0], box[2])
+        name = facing if outer else f"notch_{opposite[facing]}"
+        edges.append((name, (x0, y0), (x1, y1)))
+    return edges
+
+
+def distance_to_segment(x, y, start, end):
+    (x0, y0), (x1, y1) = start, end
+    nearest_x = min(max(x, min(x0, x1)), max(x0, x1))
+    nearest_y = min(max(y, min(y0, y1)), max(y0, y1))
+    return ((x - nearest_x) ** 2 + (y - nearest_y) ** 2) ** 0.5
+
+
+def rotate(x, y, orientation):
+    return {
+        "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x),
+    }[orientation]
+
+
+def pin_order(def_path, csv_path):
+    """Signal pins of a DEF by edge, as CSV. Horizontal edges run west to east and vertical ones
+    north to south."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    points = die_outline(text)
+    edges = outline_edges(points)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+
+    pins = []
+    for statement in section.split(";"):
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name or re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+            continue
+        layer = re.search(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if not layer or not place:
+            sys.exit(f"handoff: pin {name.group(1)} in {def_path} has no placed shape")
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", statement)
+        x0, y0, x1, y1 = (int(value) for value in layer.group(2, 3, 4, 5))
+        dx, dy = rotate((x0 + x1) / 2, (y0 + y1) / 2, place.group(3))
+        x, y = int(place.group(1)) + dx, int(place.group(2)) + dy
+        edge = min(edges, key=lambda item: distance_to_segment(x, y, item[1], item[2]))
+        pins.append({"name": name.group(1), "direction": direction.group(1).lower() if direction else "",
+                     "edge": edge[0], "horizontal": edge[1][1] == edge[2][1], "layer": layer.group(1), "x": x, "y": y})
+
+    rows = []
+    for edge in sorted({pin["edge"] for pin in pins}):
+        on_edge = [pin for pin in pins if pin["edge"] == edge]
+        on_edge.sort(key=lambda pin: pin["x"] if pin["horizontal"] else -pin["y"])
+        for order, pin in enumerate(on_edge, 1):
+            rows.append([pin["name"], pin["direction"], edge, order, pin["layer"],
+                         f"{pin['x'] / units:.3f}", f"{pin['y'] / units:.3f}"])
+    with open(csv_path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["pin", "direction", "edge", "order", "layer", "x_um", "y_um"])
+        writer.writerows(rows)
+    return len(rows)
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        return "unknown"
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    return head.stdout.strip() + (" (with uncommitted changes)" if changed.stdout.strip() else "")
+
+
+def assemble(revision, build, signoff_root, out):
+    setting = REVISIONS[revision]
+    top_dir = setting["top_dir"]
+    partition_run = os.path.join(signoff_root, PARTITION)
+    top_run = os.path.join(signoff_root, setting["signoff"])
+    files = level_files(build, PARTITION, PARTITION, partition_run)
+    files.update(level_files(build, TOP, top_dir, top_run))
+    files["runs/README.rst"] = "runs/README.rst"
+    files["runs/signoff.csv"] = "runs/signoff.csv"
+    files["doc/integration.rst"] = "doc/integration.rst"
+    files["doc/handoff.rst"] = "doc/handoff.rst"
+    definitions = {PARTITION: f"{build}/{PARTITION}/finish/finish.def", TOP: f"{build}/{top_dir}/finish/finish.def"}
+
+    problems = [f"{source} is missing" for source in sorted(set(files.values()) | set(definitions.values()))
+                if not os.path.exists(source)]
+    if not problems:
+        problems += check_signoff(partition_run, build, definitions[PARTITION], files[f"gds/{PARTITION}.gds"])
+        problems += check_signoff(top_run, build, definitions[TOP], files[f"gds/{TOP}.gds"])
+    if problems:
+        for problem in problems:
+            print(f"handoff {revision}: {problem}")
+        return False
+
+    folder = os.path.join(out, revision)
+    if os.path.exists(folder):
+        shutil.rmtree(folder)
+    for name, source in sorted(files.items()):
+        os.makedirs(os.path.dirname(os.path.join(folder, name)), exist_ok=True)
+        shutil.copyfile(source, os.path.join(folder, name))
+    os.makedirs(os.path.join(folder, "pins"))
+    for level, def_path in definitions.items():
+        count = pin_order(def_path, os.path.join(folder, "pins", f"{level}.csv"))
+        print(f"handoff {revision}: {count} pins of {level} from {def_path}")
+
+    listed = sorted(os.path.relpath(os.path.join(root, name), folder)
+                    for root, _, names in os.walk(folder) for name in names)
+    with open(os.path.join(folder, "MANIFEST"), "w") as handle:
+        handle.write(f"# Menai-IQE hand-off, revision {revision}\n")
+        handle.write(f"# commit {commit()}\n")
+        handle.write(f"# signed off by {partition_run}/report.json and {top_run}/report.json\n")
+        for name in listed:
+            handle.write(f"{sha256(os.path.join(folder, name))}  {name}\n")
+    print(f"handoff {revision}: {len(listed)} files in {folder}")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", default=None, help="folder of the sign-off runs (default BUILD/signoff)")
+    parser.add_argument("--out", default=None, help="default BUILD/handoff")
+    parser.add_argument("--revision", nargs="*", choices=sorted(REVISIONS),
+                        help="default A, and B once its top is finished")
+    args = parser.parse_args()
+    build = os.path.normpath(args.build)
+    signoff_root = args.signoff or os.path.join(build, "signoff")
+    out = args.out or os.path.join(build, "handoff")
+    revisions = args.revision or ["A"] + (["B"] if os.path.isdir(os.path.join(build, REVISIONS["B"]["top_dir"], "finish")) else [])
+
+    failed = [revision for revision in revisions if not assemble(revision, build, signoff_root, out)]
+    if failed:
+        sys.exit(f"handoff: revision {', '.join(failed)} not handed off")
+
+
+if __name__ == "__main__":
+    main()
