@@ -496,9 +496,12 @@ Each node keeps its settings in clk_ring registers, and the clk_dsp logic
 uses copies. Three transfers cross from clk_ring to clk_dsp: the channel
 settings (DELAY and ENABLE), the channel's profile write (PROF_ADDR and the
 128-bit buffer), and the master's settings (OFF, K, G, NE). Each has a
-request toggle REQ in clk_ring and an acknowledge toggle ACK in clk_dsp. The
-data is held in clk_ring registers that do not change while the transfer is
-in flight.
+request toggle REQ in clk_ring and an acknowledge toggle ACK in clk_dsp.
+The data stays in the clk_ring registers. The clk_dsp side copies it three
+clk_dsp edges after REQ toggles, before the next clk_ring edge could change
+it, so a transfer needs clk_dsp to run at least three times as fast as
+clk_ring, as it does in the functional mode. The profile buffer is also
+held by BUSY, which refuses writes to it until the acknowledge.
 
 A transfer that starts at clk_ring edge r:
 
