@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below is a fault that a case
 showed, with its severity, the fix that is now in the specification, and the
 test or run that covers it. Rows D1 to D5 came from a second reading of the
-plan, after the specification was first written, and D6 from the reference
-model. The bench runs named here
-are the eleven runs of tb/iqe_tb.sv (see tb/README.rst).
+plan, after the specification was first written, D6 from the reference
+model, and D7 from reading the RTL. The bench runs named here are the
+eleven runs of tb/iqe_tb.sv (see tb/README.rst); all of them pass, and the
+sign-off runs named are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,13 @@ are the eleven runs of tb/iqe_tb.sv (see tb/README.rst).
        edge after UP falls.
      - Bench ``rst_xfer`` (resets swept over both values of REQ) and
        ``rst_dsp``.
+   * - D7
+     - A settings write that lands while a transfer (a resend after a
+       reset) is in flight changes the clk_ring registers that the transfer
+       carries, so the data is not held still for the whole handshake.
+     - minor
+     - No change. The clk_dsp side copies the data three clk_dsp edges after
+       REQ toggles, before the next clk_ring edge, at any ratio of three or
+       more; the interface states this ratio. The profile buffer is held by
+       BUSY in any case.
+     - Reasoning only; no test runs the clocks closer than 10:1.
