@@ -185,6 +185,51 @@ top-eco: $(TOP)/eco/stamp
 top-finish: $(TOP)/finish/stamp
 top-gds: $(TOP)/final/stamp
 
+# ---- top, revision B
+
+# The notch is 20 um wider. RTL and partitions are frozen, so revision B takes revision A's
+# synthesized netlist and the same partition views and GDS, and lays out the top again.
+TOP_REVB := $(BUILD)/iqe_top_revb
+SDC_iqe_top_revb := $(SDC_iqe_top)
+REVB_INPUTS := flow/iqe_top.tcl $(call constraint_files,iqe_top)
+
+.PHONY: top-revb-synth top-revb-floorplan top-revb-pdn top-revb-scan top-revb-place top-revb-cts top-revb-route
+.PHONY: top-revb-eco top-revb-finish top-revb-gds pin-diff
+
+$(TOP_REVB)/synth/stamp: $(TOP)/synth/stamp FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --name iqe_top_revb-synth --in $(TOP)/synth/synth.v --out $(@D)/synth.v \
+	   -- cp $(TOP)/synth/synth.v $(@D)/synth.v
+
+$(eval $(call stage_rule,iqe_top_revb,floorplan,synth,flow/floorplan_iqe_top.tcl $(REVB_INPUTS) $(CHANNEL_VIEWS)))
+$(eval $(call stage_rule,iqe_top_revb,pdn,floorplan,$(REVB_INPUTS)))
+$(eval $(call stage_rule,iqe_top_revb,scan,pdn,$(REVB_INPUTS)))
+$(eval $(call stage_rule,iqe_top_revb,place,scan,$(REVB_INPUTS)))
+$(eval $(call stage_rule,iqe_top_revb,cts,place,$(REVB_INPUTS) $(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_top_revb,route,cts,$(REVB_INPUTS) $(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_top_revb,eco,route,$(REVB_INPUTS) $(LATE_COMMON)))
+$(eval $(call stage_rule,iqe_top_revb,finish,eco,$(REVB_INPUTS) $(LATE_COMMON)))
+$(eval $(call gds_rule,iqe_top_revb,$(CHANNEL)/abstract/iqe_channel.lef,$(CHANNEL)/final/final.gds))
+$(TOP_REVB)/final/stamp: $(CHANNEL)/final/stamp $(CHANNEL)/abstract/stamp
+
+top-revb-synth: $(TOP_REVB)/synth/stamp
+top-revb-floorplan: $(TOP_REVB)/floorplan/stamp
+top-revb-pdn: $(TOP_REVB)/pdn/stamp
+top-revb-scan: $(TOP_REVB)/scan/stamp
+top-revb-place: $(TOP_REVB)/place/stamp
+top-revb-cts: $(TOP_REVB)/cts/stamp
+top-revb-route: $(TOP_REVB)/route/stamp
+top-revb-eco: $(TOP_REVB)/eco/stamp
+top-revb-finish: $(TOP_REVB)/finish/stamp
+top-revb-gds: $(TOP_REVB)/final/stamp
+
+# Pins of the kept edges must not move between the revisions, and both must be built on the same
+# partition files. The second part reads the sign-off reports of both revisions and of the partition.
+pin-diff: $(TOP)/finish/stamp $(TOP_REVB)/finish/stamp
+	$(PYTHON) scripts/pin_diff.py $(TOP)/finish/finish.def $(TOP_REVB)/finish/finish.def
+	$(PYTHON) scripts/pin_diff.py --partition $(CHANNEL) --reports $(BUILD)/signoff/iqe_top/report.json \
+	  $(BUILD)/signoff/iqe_top_revb/report.json $(BUILD)/signoff/iqe_channel/report.json
+
 # ---- pictures of the floorplan, placement and finished layout of each level; the latest goes to
 # build/pictures
 
@@ -221,4 +266,5 @@ ci:
 	$(PYTHON) scripts/count_vt.py $(CHANNEL)/place/place.def
 
 clean:
-	rm -rf $(CHANNEL) $(TAPS3) $(TOP)
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB)
+-include scripts/handoff.mk

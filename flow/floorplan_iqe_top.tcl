@@ -24,6 +24,12 @@ set north_y [on_rows [expr {$south_y + $part_height + $spine}]]
 set die_height [on_rows [expr {$north_y + $part_height + $edge_margin_y}]]
 set strip_x [expr {$edge_margin_x + 3 * $part_width + 2 * $channel_gap}]
 set notch_x [on_sites [expr {$strip_x + $revision_b_strip + $output_strip}]]
+# Revision B widens the notch by exactly the strip. Its west edge then falls off the site grid, which
+# only shortens the rows beside it by a fraction of a site.
+set revision_b [expr {[info exists revision] && $revision eq "B"}]
+if {$revision_b} {
+  set notch_x [expr {$notch_x - $revision_b_strip}]
+}
 set notch_y [on_rows [expr {$north_y - $spine_over_notch}]]
 
 set die [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
@@ -69,7 +75,9 @@ foreach name [concat $north_row $south_row] {
 }
 
 # The strip east of u_channel_5 is kept for revision B, which widens the notch over it: no rows.
-cut_rows $strip_x 0 [expr {$strip_x + $revision_b_strip}] [expr {$notch_y + $c}]
+if {!$revision_b} {
+  cut_rows $strip_x 0 [expr {$strip_x + $revision_b_strip}] [expr {$notch_y + $c}]
+}
 
 # pins: samples on the west edge in channel order from the north, DAC lanes of the north row on
 # the notch's north edge and of the south row on its west edge, the rest on the north edge

@@ -31,3 +31,19 @@ iqe_top,setup_slack_ns,0.049818
 iqe_top,synth_cells,12181
 iqe_top,timed_endpoints,19110
 iqe_top,wire_length_um,367298
+iqe_top_revb,bench_cycles,4520
+iqe_top_revb,bench_latency_cycles,18
+iqe_top_revb,bench_throughput_gsps,16
+iqe_top_revb,cell_area_um2,3195.59
+iqe_top_revb,core_area_um2,103039
+iqe_top_revb,die_area_um2,104527
+iqe_top_revb,excepted_endpoints,304
+iqe_top_revb,exceptions,14
+iqe_top_revb,hold_slack_ns,0.007621
+iqe_top_revb,max_delays_ns,1
+iqe_top_revb,period_ns,1
+iqe_top_revb,power_mw,207.403
+iqe_top_revb,setup_slack_ns,0.044975
+iqe_top_revb,synth_cells,12181
+iqe_top_revb,timed_endpoints,19110
+iqe_top_revb,wire_length_um,374518

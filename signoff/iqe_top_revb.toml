@@ -4,7 +4,7 @@ design = "designs/iqe_top.json"
 
 [files]
 synth = "build/iqe_top_revb/synth/synth.v"
-def = "build/iqe_top_revb/place/place.def"
+def = "build/iqe_top_revb/finish/finish.def"
 gds = "build/iqe_top_revb/final/final.gds"
 
 # modes
