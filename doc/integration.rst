@@ -15,7 +15,7 @@ Outline and pins
 Item                              Revision A                  Revision B
 ================================  ==========================  ==========================
 Bounding box                      467.0 x 223.8 um            the same
-Notch (south-east corner)         166.1 x 115.8 um            186.1 x 115.8 um
+Notch (south-east corner)         166.3 x 115.8 um            186.3 x 115.8 um
 Sample inputs                     west edge, channel order    the same coordinates
 Sequencer, ring, clocks, resets,  north edge                  the same coordinates
 test

@@ -167,10 +167,10 @@ and 4.
 =============================  ======================  ==============================
 Dimension                      Revision A              Derivation
 =============================  ======================  ==============================
-Bounding box                   466.5 x 223.8 um, 2.08  Five partitions and four channels wide, two partitions and the spine tall, with margins
+Bounding box                   467.0 x 223.8 um, 2.09  Five partitions and four channels wide, two partitions and the spine tall, with margins
 Channels between partitions    10 um                   12 um at most
 Spine                          24 um, 8 um over notch  Between the rows; over the notch, between its top and the north row
-Notch                          166.1 x 115.8 um, 18.4% From the strip east of u_channel_5 to the east edge, and up to 8 um below the north row
+Notch                          166.3 x 115.8, 18.4%    From the strip east of u_channel_5 to the east edge, and up to 8 um below the north row
 Strip east of u_channel_5      26 um                   20 um for revision B and 6 um for the output stage
 =============================  ======================  ==============================
 
@@ -187,7 +187,7 @@ middle, the input and broadcast registers, and the output pipeline. The top
 routes M1 to M7 and crosses the partitions on M6 and M7 only.
 
 Revision B widens the notch by a strip 20 um wide along its west edge, to
-186.1 x 115.8 um (20.6% of the box). The partitions do not move and their
+186.3 x 115.8 um (20.6% of the box). The partitions do not move and their
 databases and GDS are reused as they are; only the top is floorplanned,
 placed and routed again. Pins on the north and west edges and on the outer
 south and east segments keep their coordinates, so revision A puts no pin

@@ -132,3 +132,15 @@ commit it was made from and its record.
      - \-
      - \-
      - r06_own_checks.rst
+   * - r07
+     - e3fe6ca
+     - iqe_top_revb
+     - GDS, SIGNOFF PASS
+     - +45.0 (+24.0 flat)
+     - 0
+     - +7.6 (+6.8 flat)
+     - 0
+     - 0
+     - 22,954
+     - 3,196 cells, 104,527 die
+     - r07_revision_b.rst
