@@ -144,3 +144,15 @@ commit it was made from and its record.
      - 22,954
      - 3,196 cells, 104,527 die
      - r07_revision_b.rst
+   * - r08
+     - 4df0ba0
+     - all levels
+     - make signoff, clean clone
+     - as r04, r05, r07
+     - 0
+     - as r04, r05, r07
+     - 0
+     - 0
+     - \-
+     - \-
+     - r08_release_run.rst
