@@ -34,3 +34,9 @@ name = "clk_ring"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the core at 54% utilization of the synthesized cells and both memories,
+# with its margin, as the frozen RTL gives it (7,742.7 um2 of die).
+[[goal]]
+figure = "die_area_um2"
+max = 7750

@@ -76,3 +76,9 @@ min = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline at RTL freeze: the bounding box of the L that the partitions at 54% give, with the
+# spine, channels and margins (104,527 um2). Both outline revisions share this box.
+[[goal]]
+figure = "die_area_um2"
+max = 104600
