@@ -255,8 +255,8 @@ pictures:
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_channel
-	$(SIGNOFF) run signoff/iqe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_channel
+	$(SIGNOFF) run signoff/iqe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) channel-place channel-equivalence
 	$(SIGNOFF) run signoff/iqe_channel.toml --early $(CHANNEL)/place/place.def --out $(BUILD)/signoff/ci_channel_early
 	$(MAKE) top-synth
