@@ -28,8 +28,8 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-  # Scan shift: every scan flop takes SI, clock gates are open and the memories are disabled.
-  set_case_analysis 1 [get_ports scan_en]
+  # Scan shift: the memories are disabled. scan_en stays free, so that its own arrival at every
+  # scan mux and clock gate is timed against the shift clocks, with both shift and capture paths.
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -96,11 +96,20 @@ if {$sdc_mode eq "func"} {
   set_false_path -to [concat $dsp_scan_outputs $ring_scan_outputs]
 }
 
-if {$sdc_mode eq "flow"} {
-  # scan_en and test_mode change only in test, with 10 ns clocks, so the flow lets them take
-  # the whole clk_dsp cycle and keeps their hold check.
+# test controls, in the shift cycle
+# scan_en reaches the top's pin 4 ns into the 10 ns shift cycle, and the top takes 2.5 ns to bring it
+# to this port, which leaves the partition 3.5 ns. The flow gives test_mode the same budget.
+# clk_dsp serves as the reference for the clk_ring flops too, since in shift both clocks run at 10 ns.
+set test_budget 6500
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$dsp -min 0 [get_ports scan_en]
+  set_input_delay {*}$dsp -max $test_budget [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
   set_input_delay {*}$dsp -min 0 $test_controls
-  set_input_delay {*}$dsp -max 0 $test_controls
+  set_input_delay {*}$dsp -max $test_budget $test_controls
+  # The flow has only the 1 ns functional clk_dsp. This bound gives the test controls the 10 ns
+  # shift cycle in its place, as the sign-off mode shift times scan_en, and keeps their hold check.
+  set_max_delay 10000 -from $test_controls
 }
 
 # clock domain crossings

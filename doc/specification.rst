@@ -128,6 +128,19 @@ broadcast register or an I3 register in the spine to the partition's pins,
 about 30 um, which a buffered M5 route covers in well under 100 ps. Ring
 ports get 4 ns of the 10 ns ring clock, and every port gets 4 ns in shift.
 
+``scan_en`` is the one shift-mode path that spans both levels. It reaches
+the top's pin 4 ns into the 10 ns shift cycle, which leaves 5.97 ns after
+uncertainty to reach about 24,000 scan muxes and clock-gate test enables in
+the top and the eight partitions. The top gets 2.5 ns from its pin to the
+partitions' ports, and each partition 3.5 ns from its port to its flops, so
+the partition's input delay on ``scan_en`` in shift is 6.5 ns. A buffered
+tree of this size takes well under 1 ns at SS, so both shares are generous.
+The split lets each level's own sign-off hold its share, and the top's
+sign-off and the flat timing hold the sum. The flow's constraints use the
+same input delays. They have only the 1 ns functional clock, so a
+set_max_delay of 10 ns from the test controls stands in for the shift
+period, and ``test_mode`` gets the same budget.
+
 Floorplan
 ---------
 
@@ -211,5 +224,7 @@ one on clk_ring) and the top four of its own, each in one clock domain, of
 about 2,000 flops at most, and none ends on a synchronizer's first stage.
 ``scan_en`` drives the shift enable of every scan flop and the test enable
 of every clock gate. ``test_mode`` holds the memories' enables low. The
-sign-off mode ``shift`` holds both at 1 by case analysis, with both clocks
-at 10 ns, and ``func`` holds both at 0.
+sign-off mode ``shift`` runs both clocks at 10 ns, holds ``test_mode`` at 1
+by case analysis and leaves ``scan_en`` free. Both of its values are then
+timed against the shift clocks, the shift and capture paths as well as its
+own arrival at every scan mux and clock gate. ``func`` holds both at 0.

@@ -79,7 +79,6 @@ set clock_layers M2-M5
 set route_adjustments {M2 0.3 M3-M5 0.2}
 # detailed routing starts only within this much of closure, in ps
 set route_slack_floor -20
-set route_gate_skip {}
 
 # finish
 set finish_from eco

@@ -109,9 +109,6 @@ set clock_layers M2-M7
 set route_adjustments {M2 0.3 M3-M7 0.2}
 # detailed routing starts only within this much of closure, in ps
 set route_slack_floor -20
-# Test controls of the partitions: the flow gives scan_en a whole clk_dsp cycle at each level, which
-# the two levels together cannot meet, and sign-off times it only in shift mode.
-set route_gate_skip {u_channel_*/scan_en u_channel_*/test_mode}
 
 # ECO on the extracted routes, in ps
 set eco_hold_margin 3

@@ -16,22 +16,6 @@ foreach {layers share} $route_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 
-# Worst slack of the ends that the gate to detailed routing judges. Ends named in route_gate_skip
-# are test controls, which sign-off times only in shift mode, at 10 ns.
-proc gate_slack {side} {
-  global route_gate_skip
-  with_output_to_variable text { report_checks -path_delay $side -group_path_count 1000 -format end }
-  set worst 1e9
-  foreach {match end slack} [regexp -all -line -inline {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)} $text] {
-    set skip 0
-    foreach pattern $route_gate_skip {
-      if {[string match $pattern $end]} { set skip 1 }
-    }
-    if {!$skip && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
 # global route, which stops on overflow
 set congestion [file join $stage_dir congestion.rpt]
 if {[catch {global_route -guide_file [file join $stage_dir route.guide] -congestion_report_file $congestion} message]} {
@@ -59,8 +43,8 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 read_tree_constraints
 
-set setup [gate_slack max]
-set hold [gate_slack min]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 puts [format "global route: setup %.1f ps, hold %.1f ps after repair" $setup $hold]
 if {$setup < $route_slack_floor || $hold < $route_slack_floor} {
   fail [format "timing is not near closure at global route (setup %.1f ps, hold %.1f ps)" $setup $hold]

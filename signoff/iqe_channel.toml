@@ -37,6 +37,13 @@ modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en comes 4 ns into the shift cycle at the top's pin, and the top takes 2.5 ns more to bring
+# it here (the specification's split of the shift budget)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -52,25 +59,25 @@ load_ff = 4.0
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings_xfer.req", "u_profile_xfer.req"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request toggle of a ring-to-DSP transfer, taken by a two-register synchronizer in clk_dsp"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_settings_xfer.started", "u_profile_xfer.started"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "started flag of a transfer's ring end, taken by a two-register synchronizer that holds the clk_dsp end in reset until the ring end is out of it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings_xfer.ack_toggle", "u_profile_xfer.ack_toggle"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "acknowledge toggle of a transfer, taken back by a two-register synchronizer in clk_ring"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.delay", "u_ring_node.enable", "u_ring_node.profile_addr", "u_ring_node.profile_data"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "settings and profile buffer stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
 
 # scan

@@ -34,31 +34,31 @@ model = ["models/fakeregfile_128x64.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_dsp_n", "rst_ring_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw resets from outside, each taken by a two-register synchronizer in both clocks"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_master.u_xfer.req"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request toggle of the generator settings transfer, taken by a two-register synchronizer in clk_dsp"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_master.u_xfer.started"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "started flag of the transfer's ring end, taken by a two-register synchronizer that holds the clk_dsp end in reset until the ring end is out of it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_master.u_xfer.ack_toggle"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "acknowledge toggle of the settings transfer, taken back by a two-register synchronizer in clk_ring"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_master.offset_low", "u_ring_master.freq3", "u_ring_master.shape", "u_ring_master.gain", "u_ring_master.noise"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "generator settings stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
 
 [[crossing]]
