@@ -165,7 +165,8 @@ $(eval $(call synthesis_rule,iqe_top,$(TOP),$(TOP_RTL),$(SDC_iqe_top),iqe_channe
 $(TOP)/synth/stamp: $(CHANNEL)/abstract/stamp
 $(eval $(call stage_rule,iqe_top,floorplan,synth,flow/floorplan_iqe_top.tcl $(CHANNEL_VIEWS)))
 $(eval $(call stage_rule,iqe_top,pdn,floorplan,))
-$(eval $(call stage_rule,iqe_top,scan,pdn,))
+# The scan stage fills the partitions' clk_dsp chains up to the balanced length from their chain table.
+$(eval $(call stage_rule,iqe_top,scan,pdn,$(CHANNEL)/scan/chains.json))
 $(eval $(call stage_rule,iqe_top,place,scan,))
 $(eval $(call stage_rule,iqe_top,cts,place,$(LATE_COMMON)))
 $(eval $(call stage_rule,iqe_top,route,cts,$(LATE_COMMON)))
@@ -203,7 +204,7 @@ $(TOP_REVB)/synth/stamp: $(TOP)/synth/stamp FORCE
 
 $(eval $(call stage_rule,iqe_top_revb,floorplan,synth,flow/floorplan_iqe_top.tcl $(REVB_INPUTS) $(CHANNEL_VIEWS)))
 $(eval $(call stage_rule,iqe_top_revb,pdn,floorplan,$(REVB_INPUTS)))
-$(eval $(call stage_rule,iqe_top_revb,scan,pdn,$(REVB_INPUTS)))
+$(eval $(call stage_rule,iqe_top_revb,scan,pdn,$(REVB_INPUTS) $(CHANNEL)/scan/chains.json))
 $(eval $(call stage_rule,iqe_top_revb,place,scan,$(REVB_INPUTS)))
 $(eval $(call stage_rule,iqe_top_revb,cts,place,$(REVB_INPUTS) $(LATE_COMMON)))
 $(eval $(call stage_rule,iqe_top_revb,route,cts,$(REVB_INPUTS) $(LATE_COMMON)))

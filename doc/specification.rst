@@ -222,6 +222,10 @@ Test
 Every flop is a scan flop. The partition has four chains (three on clk_dsp,
 one on clk_ring) and the top four of its own, each in one clock domain, of
 about 2,000 flops at most, and none ends on a synchronizer's first stage.
+The longest chain sets the shift cycles of every pattern, so the top's scan
+stage puts a slice of its own clk_dsp flops, the ones placed nearest each
+partition, in front of that partition's clk_dsp chains. The 22,022 clk_dsp
+flops then come out at 816 or fewer in each of the 27 clk_dsp chains.
 ``scan_en`` drives the shift enable of every scan flop and the test enable
 of every clock gate. ``test_mode`` holds the memories' enables low. The
 sign-off mode ``shift`` runs both clocks at 10 ns, holds ``test_mode`` at 1

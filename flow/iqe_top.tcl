@@ -66,7 +66,9 @@ set grid_straps [list \
 set grid_cut_pitch {M7 {0.34 0.08}}
 set grid_pin_layers {M7}
 
-# scan: the top's own chains; the partitions' chains are wired in the RTL
+# Scan: the top's own chains. The RTL wires each partition chain from its own port pair, and the
+# scan stage puts a slice of the top's flops in front of it, from the port, so that every chain of
+# a clock comes out near the same length.
 set scan_chains {
   {32 clk_dsp scan_in[32] scan_out[32]}
   {33 clk_dsp scan_in[33] scan_out[33]}

@@ -33,6 +33,9 @@ STRIP = 26.0
 SOUTH_PIN_KEEP_OUT = 20.0
 
 MAX_CHAIN = 2000
+# The stitcher comes within a flop of the balanced length. Every flop over it costs one shift cycle
+# in each pattern, so 2% is at most 2% of the shift time.
+BALANCE_TOLERANCE = 0.02
 EDGE_TOLERANCE = 0.5
 
 BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -584,8 +587,32 @@ def chain_clocks(settings, level):
     return listed
 
 
-def check_scan(design, lef, settings, level, record, report):
+def read_records(record, block_record):
+    """Rows of the level's chain record by chain, and the block's chain lengths and clocks by chain."""
+    rows, block = None, None
+    if record:
+        try:
+            rows = {}
+            for row in json.loads(read_text(record)):
+                entry = {"length": int(row["length"]), "clock": str(row["clock"]), "first": clean(row["first"] or "") or None,
+                         "last": clean(row["last"] or "") or None, "block": row.get("block")}
+                if entry["block"] is not None:
+                    entry.update(top_length=int(row["top_length"]), block_chain=int(row["block_chain"]),
+                                 block_length=int(row["block_length"]))
+                rows[int(row["chain"])] = entry
+        except (ValueError, KeyError, TypeError, AttributeError) as error:
+            raise BadInput(f"{record} is no chain record: {error}")
+    if block_record:
+        try:
+            block = {int(row["chain"]): (int(row["length"]), str(row["clock"])) for row in json.loads(read_text(block_record))}
+        except (ValueError, KeyError, TypeError, AttributeError) as error:
+            raise BadInput(f"{block_record} is no chain record: {error}")
+    return rows, block
+
+
+def check_scan(design, lef, settings, level, record, block_record, report):
     links = Connectivity(design, lef)
+    rows, block_rows = read_records(record, block_record)
     flops = sorted(name for name, component in design.components.items() if SCAN_FLOPS.match(component["master"]))
     plain = sorted(name for name, component in design.components.items() if PLAIN_FLOPS.match(component["master"]))
     report.item("scan/flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan"
@@ -597,9 +624,10 @@ def check_scan(design, lef, settings, level, record, report):
     clocks = chain_clocks(settings, level)
     expected = len(PARTITION_CHAINS) if level == "partition" else 4 * CHANNELS + 4
     report.item("scan/count", len(ports) == expected, f"{len(ports)} scan_in ports (plan {expected})")
-    cache, owner, lengths, traced, through = {}, {}, [], {}, []
+    block_chains = {index: clock for index, (_, clock) in block_rows.items()} if block_rows else dict(PARTITION_CHAINS)
+    cache, owner, traced, through, full = {}, {}, {}, [], {}
     for index, port in ports:
-        chain, passes, problem = [], [], None
+        chain, passes, problem, before = [], [], None, None
         hops = links.forward("PIN", port)
         while True:
             if len(hops) != 1:
@@ -613,6 +641,8 @@ def check_scan(design, lef, settings, level, record, report):
             if kind == "block":
                 block, pin = what
                 passes.append(f"{block}/{pin}")
+                if before is None:
+                    before = len(chain)
                 hops = links.forward(block, pin.replace("scan_in", "scan_out"))
                 continue
             if what in owner:
@@ -627,15 +657,40 @@ def check_scan(design, lef, settings, level, record, report):
             report.item(name, False, f"{port} {problem} after {len(chain)} flops{' (last ' + chain[-1] + ')' if chain else ''}")
             continue
 
-        # A partition's chain j of u_channel_c goes from top port 4c+j straight to its own scan_out.
+        # Chain k of u_channel_c enters at top port 4c+k, through a slice of top flops of the
+        # partition chain's clock, and leaves the partition straight for its own scan_out bit.
         if level == "top" and index < 4 * CHANNELS:
-            wanted_pass = [f"u_channel_{index // 4}/scan_in[{index % 4}]"]
-            through.append((index, not chain and passes == wanted_pass, f"{port}: {len(chain)} top flops, through {', '.join(passes) or 'no partition'}"))
+            partition, part_chain = f"u_channel_{index // 4}", index % 4
+            slice_flops = chain[:before] if before is not None else chain
+            wanted = block_chains.get(part_chain)
+            domains = {links.clock_root(flop, cache) for flop in slice_flops}
+            last = slice_flops[-1] if slice_flops else None
+            ends_badly = last is not None and FIRST_STAGE.search(register_name(last)) is not None
+            if block_rows and part_chain in block_rows:
+                total = len(slice_flops) + block_rows[part_chain][0]
+            elif rows and index in rows and rows[index]["block"] is not None:
+                total = len(slice_flops) + rows[index]["block_length"]
+            else:
+                total = None
+            fine = passes == [f"{partition}/scan_in[{part_chain}]"] and before == len(chain) and not ends_badly \
+                and (not slice_flops or domains == {wanted}) and (total or 0) <= MAX_CHAIN
+            detail = f"{port}: {len(slice_flops)} top flops, through {', '.join(passes) or 'no partition'}"
+            if before is not None and before != len(chain):
+                detail += f", {len(chain) - before} top flops behind it"
+            if slice_flops and domains != {wanted}:
+                detail += f", clocks {sorted(d or 'unknown' for d in domains)}, wanted {wanted} alone"
+            if ends_badly:
+                detail += f", the slice ends on the synchronizer stage {last}"
+            if (total or 0) > MAX_CHAIN:
+                detail += f", {total} flops in all, over {MAX_CHAIN}"
+            through.append((index, fine, detail))
+            traced[index] = (len(slice_flops), wanted, slice_flops[0] if slice_flops else None, last, partition, part_chain)
+            full[index] = (wanted, total, len(slice_flops))
             continue
 
         domains = {links.clock_root(flop, cache) for flop in chain}
         wanted = clocks.get(index)
-        lengths.append(len(chain))
+        full[index] = (wanted, len(chain), len(chain))
         last = chain[-1] if chain else None
         ends_badly = last is not None and FIRST_STAGE.search(register_name(last)) is not None
         traced[index] = (len(chain), wanted, chain[0] if chain else None, last)
@@ -654,24 +709,72 @@ def check_scan(design, lef, settings, level, record, report):
         report.item(name, fine, detail)
     if level == "top":
         wrong = [detail for _, passed, detail in through if not passed]
+        sliced = sum(1 for index, _, _ in through if traced[index][0])
         report.item("scan/partition_chains", len(through) == 4 * CHANNELS and not wrong,
-                    f"{sum(passed for _, passed, _ in through)} of {4 * CHANNELS} ports 4c+j reach chain j of u_channel_c and come back to the same scan_out bit"
+                    f"{sum(passed for _, passed, _ in through)} of {4 * CHANNELS} ports 4c+j reach chain j of u_channel_c, "
+                    f"{sliced} of them through a slice of top flops, and come back to the same scan_out bit"
                     + (f"; {', '.join(wrong[:3])}" if wrong else ""))
     loose = [flop for flop in flops if flop not in owner]
     report.item("scan/coverage", not loose, f"{len(flops) - len(loose)} of {len(flops)} scan flops on a chain"
                 + (f"; not on any: {', '.join(loose[:4])}" if loose else ""))
-    if lengths:
-        report.note(f"chain lengths {min(lengths)} to {max(lengths)}")
-    if record:
-        try:
-            rows = {int(row["chain"]): (int(row["length"]), row["clock"], clean(row["first"]), clean(row["last"]))
-                    for row in json.loads(read_text(record))}
-        except (ValueError, KeyError, TypeError) as error:
-            raise BadInput(f"{record} is no chain record: {error}")
-        differ = [f"chain {index}: record {rows.get(index)}, DEF {traced.get(index)}" for index in sorted(set(rows) | set(traced))
-                  if rows.get(index) != traced.get(index)]
-        report.item("scan/record", not differ, f"{len(rows)} chains in {record} agree with the DEF in length, clock and end flops"
-                    if not differ else "; ".join(differ[:3]))
+    known = [length for _, length, _ in full.values() if length is not None]
+    if known:
+        report.note(f"chain lengths {min(known)} to {max(known)}")
+    check_balance(full, report)
+    if rows is not None:
+        check_record(rows, traced, block_rows, record, report)
+
+
+def check_balance(full, report):
+    """The longest chain of each clock against the least that the fixed partition chains allow."""
+    unknown = sorted(index for index, (_, length, _) in full.items() if length is None)
+    if unknown:
+        report.item("scan/balance", False, f"the partition's part of chains {unknown[:4]} is unknown; give --block-chains or a record with it")
+        return
+    by_clock = {}
+    for index, (clock, length, _) in full.items():
+        by_clock.setdefault(clock, []).append((length, index))
+    for clock, chains in sorted(by_clock.items(), key=lambda item: str(item[0])):
+        fixed = [length - own for index, (chain_clock, length, own) in full.items() if chain_clock == clock and length != own]
+        total = sum(length for length, _ in chains)
+        balanced = max([total / len(chains)] + fixed)
+        longest, index = max(chains)
+        over = longest / balanced - 1
+        report.item(f"scan/balance/{clock}", over <= BALANCE_TOLERANCE,
+                    f"longest chain {longest} flops (chain {index}), balanced {balanced:.1f} for {total} flops in {len(chains)} chains, "
+                    f"{100 * over:+.2f}% (at most +{100 * BALANCE_TOLERANCE:.0f}%)")
+
+
+def check_record(rows, traced, block_rows, record, report):
+    differ = []
+    for index in sorted(set(rows) | set(traced)):
+        row, found = rows.get(index), traced.get(index)
+        if found is not None and len(found) == 6:
+            if row is None:
+                # a record from before the slices lists no partition chain, which must then run alone
+                if found[0]:
+                    differ.append(f"chain {index}: {found[0]} top flops in front of the partition, but no record")
+                continue
+            if row["block"] is None:
+                differ.append(f"chain {index}: the record gives no partition chain, the DEF passes {found[4]} chain {found[5]}")
+                continue
+            listed = (row["top_length"], row["clock"], row["first"], row["last"], row["block"], row["block_chain"])
+            if listed != found:
+                differ.append(f"chain {index}: record {listed}, DEF {found}")
+            if row["top_length"] + row["block_length"] != row["length"]:
+                differ.append(f"chain {index}: the record's parts do not add up to its length {row['length']}")
+            own = block_rows.get(row["block_chain"], (None,))[0] if block_rows is not None else row["block_length"]
+            if own != row["block_length"]:
+                differ.append(f"chain {index}: the record gives the partition chain {row['block_length']} flops, "
+                              f"the partition's own record {own}")
+            if row["length"] > MAX_CHAIN:
+                differ.append(f"chain {index}: {row['length']} flops, over {MAX_CHAIN}")
+            continue
+        listed = None if row is None else (row["length"], row["clock"], row["first"], row["last"])
+        if listed != found:
+            differ.append(f"chain {index}: record {listed}, DEF {found}")
+    report.item("scan/record", not differ, f"{len(rows)} chains in {record} agree with the DEF in length, clock, end flops and partition chain"
+                if not differ else "; ".join(differ[:3]))
 
 
 # top level
@@ -790,6 +893,7 @@ def main():
     parser.add_argument("--floorplan", help="the floorplan stage's record (floorplan.json) with the synthesized area")
     parser.add_argument("--netlist", help="synthesized netlist, read for the area where no floorplan record is given")
     parser.add_argument("--chains", help="the scan stage's record (chains.json), held against the traced chains")
+    parser.add_argument("--block-chains", help="the partition's record (chains.json), for the top's chains through it")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
     parser.add_argument("--strip", type=float, default=STRIP, help=f"free strip east of u_channel_5 in um (default {STRIP:g}; revision B 6)")
     args = parser.parse_args()
@@ -817,7 +921,7 @@ def main():
             blocks = [f"u_channel_{index}" for index in range(CHANNELS) if f"u_channel_{index}" in design.components]
             check_halos(design, lef, settings, blocks, report)
             check_layers(design, lef, settings, TOP_TOP_LAYER, report)
-        check_scan(design, lef, settings, level, args.chains, report)
+        check_scan(design, lef, settings, level, args.chains, args.block_chains, report)
     except BadInput as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

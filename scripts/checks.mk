@@ -21,14 +21,14 @@ SIGNOFF_RUNS = $(BUILD)/signoff
 # Every check is a shell command list that runs all its parts and fails if any failed. The recipes
 # call them directly and not through a second make, which even 'make -n' would start.
 
-# $(call scan_check,CHANNEL_NETLIST,TOP_NETLIST[,TOP_CHAINS,NAME]): partition chains at the
-# partition, the top's own chains at the top, where each partition is a stub with one flop for each
-# of its chains, so the top's wiring of the partition chains is shifted too
+# $(call scan_check,CHANNEL_NETLIST,TOP_NETLIST[,TOP_CHAINS,NAME]): the partition's chains on its
+# own, then every chain of the top end to end, its slice of top flops and the partition's chain behind
+# it, with the partition's netlist linked into each of the eight copies
 scan_check = status=0; \
 	$(PYTHON) scripts/scan_shift.py --level iqe_channel --netlist $(1) --chains $(CHECK_CHANNEL_CHAINS) \
 	  $(CHECK_CELLS) --out $(CHECKS)/scan/iqe_channel --simulator '$(GATE_SIMULATION)' || status=1; \
 	$(PYTHON) scripts/scan_shift.py --level iqe_top --netlist $(2) --chains $(or $(3),$(CHECK_TOP_CHAINS)) \
-	  --block iqe_channel --block-netlist $(1) --block-chains $(CHECK_CHANNEL_CHAINS) \
+	  --block iqe_channel --block-netlist $(1) \
 	  $(CHECK_CELLS) --out $(CHECKS)/scan/$(or $(4),iqe_top) --simulator '$(GATE_SIMULATION)' || status=1; \
 	[ $$status = 0 ]
 
@@ -48,6 +48,12 @@ flat_timing_check = $(PYTHON) scripts/flat_timing.py --top-netlist $(SIGNOFF_RUN
 	  --block-netlist $(SIGNOFF_RUNS)/iqe_channel/layout/final.v \
 	  --top-parasitics $(SIGNOFF_RUNS)/$(or $(1),iqe_top)/parasitics --block-parasitics $(SIGNOFF_RUNS)/iqe_channel/parasitics \
 	  --corners SS FF --modes func shift --timer '$(FLAT_TIMER)' --out $(CHECKS)/flat_timing$(if $(1),_$(1))
+
+# $(call top_floorplan_check,TOP_FOLDER,STRIP): the placed top against the floorplan and scan targets,
+# its chains traced through the partitions and held to the balanced length
+top_floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1)/place/place.def --settings flow/iqe_top.tcl \
+	  --level iqe_top --floorplan $(1)/floorplan/floorplan.json --chains $(1)/scan/chains.json \
+	  --block-chains $(CHECK_CHANNEL_CHAINS) --lef $(CHANNEL)/abstract/iqe_channel.lef --strip $(2)
 
 .PHONY: check-scan check-reset check-flat-timing check-revb signoff
 
@@ -87,6 +93,8 @@ signoff: channel-gds top-gds top-revb-gds
 	{ $(call reset_check,$(SIGNOFF_RUNS)/iqe_channel/layout/final.v,$(SIGNOFF_RUNS)/iqe_top_revb/layout/final.v,layout_revb); } \
 	  || failed="$$failed check-reset-revb"; \
 	{ $(call flat_timing_check,iqe_top_revb); } || failed="$$failed check-flat-timing-revb"; \
+	$(call top_floorplan_check,$(TOP),26) || failed="$$failed floorplan-top"; \
+	$(call top_floorplan_check,$(TOP_REVB),6) || failed="$$failed floorplan-top-revb"; \
 	$(PYTHON) scripts/pin_diff.py $(TOP)/finish/finish.def $(TOP_REVB)/finish/finish.def || failed="$$failed pin-diff"; \
 	$(PYTHON) scripts/pin_diff.py --partition $(CHANNEL) --reports $(SIGNOFF_RUNS)/iqe_top/report.json \
 	  $(SIGNOFF_RUNS)/iqe_top_revb/report.json $(SIGNOFF_RUNS)/iqe_channel/report.json || failed="$$failed partition-identity"; \

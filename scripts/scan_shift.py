@@ -23,9 +23,8 @@ def parse_arguments():
     parser.add_argument("--level", required=True, help="module of the level, iqe_channel or iqe_top")
     parser.add_argument("--netlist", required=True, help="scan-stitched netlist of the level")
     parser.add_argument("--chains", required=True, help="chains.json of the level's scan stage")
-    parser.add_argument("--block", default=None, help="hardened block that the level instantiates, replaced by a stub")
-    parser.add_argument("--block-netlist", default=None, help="netlist that gives the block's ports")
-    parser.add_argument("--block-chains", default=None, help="chains.json of the block, for the clocks of the stub's chains")
+    parser.add_argument("--block", default=None, help="hardened block that the level instantiates")
+    parser.add_argument("--block-netlist", default=None, help="the block's own netlist, linked under the level")
     parser.add_argument("--liberty", nargs="*", default=None, help="Liberty files for the cell models")
     parser.add_argument("--simulator", default=os.environ.get("GATE_SIMULATION"),
                         help="command with {files}, {top} and {plusargs}")
@@ -46,10 +45,16 @@ def load_chains(path):
             input_port = re.fullmatch(r"scan_in\[(\d+)\]", entry["scan_in"])
             record = {"chain": int(entry["chain"]), "clock": str(entry["clock"]), "length": int(entry["length"]),
                       "scan_in": entry["scan_in"], "scan_out": entry["scan_out"],
-                      "first": entry.get("first"), "last": entry.get("last")}
+                      "first": entry.get("first"), "last": entry.get("last"), "block": entry.get("block")}
+            if record["block"] is None:
+                record.update(top_length=record["length"], block_chain=None, block_length=0)
+            else:
+                record.update(top_length=int(entry["top_length"]), block_chain=int(entry["block_chain"]),
+                              block_length=int(entry["block_length"]))
         except (KeyError, TypeError, ValueError) as error:
             raise CheckError(f"{path}: cannot read the entry {entry}: {error}")
-        if not output_port or not input_port or record["length"] < 1:
+        if not output_port or not input_port or record["length"] < 1 or \
+                record["top_length"] + record["block_length"] != record["length"]:
             raise CheckError(f"{path}: cannot read the entry {entry}")
         bit = int(output_port.group(1))
         if bit in table:
@@ -62,24 +67,29 @@ def plain_name(name):
     return name[1:].strip() if name.startswith("\\") else name
 
 
-class Tracer:
-    """Walks a scan path back from a scan_out bit to a scan_in bit."""
+def table_name(name):
+    return plain_name(name.replace("\\", "")) if name else name
 
-    def __init__(self, module, directions, block):
+
+class Tracer:
+    """Walks a scan path back from a scan_out bit to a scan_in bit, through the blocks' own chains."""
+
+    def __init__(self, module, directions, blocks=None):
         self.module = module
-        self.block = block
+        self.blocks = blocks or {}
         self.inputs = set(module.port_bits("input"))
         self.alias = {target: source for target, source in module.assigns}
         self.drivers = {}
         self.instances = {}
+        self.done = {}
         for cell, name, connections in module.instances:
             self.instances[name] = (cell, connections)
             pins = directions.get(cell, {})
             for pin, bits in connections.items():
                 if pins.get(pin) != "output":
                     continue
-                for index, bit in enumerate(bits):
-                    self.drivers.setdefault(bit, []).append((name, pin, len(bits) - 1 - index))
+                for position, bit in enumerate(bits):
+                    self.drivers.setdefault(bit, []).append((name, pin, position))
 
     def driver(self, net):
         found = self.drivers.get(net, [])
@@ -87,30 +97,54 @@ class Tracer:
             raise CheckError(f"net {net} has {len(found)} drivers")
         return found[0]
 
+    def block_pin(self, cell, connections, pin, position, name):
+        """The block's own port bit behind one bit of an instance's bus."""
+        bits = self.blocks[cell].module.bits(pin)
+        if len(bits) != len(connections.get(pin, [])):
+            raise CheckError(f"{plain_name(name)} connects {len(connections.get(pin, []))} bits of {pin}, "
+                             f"its netlist has {len(bits)}")
+        return bits[position]
+
     def trace(self, scan_out):
+        if scan_out not in self.done:
+            self.done[scan_out] = self.walk(scan_out)
+        return self.done[scan_out]
+
+    def walk(self, scan_out):
         net = scan_out
         flops = []
+        top_flops = []
+        passes = []
+        behind = 0
         inversions = 0
-        stubs = 0
         for _ in range(1000000):
             if net in self.inputs:
-                return {"scan_in": net, "flops": flops, "inversions": inversions, "stubs": stubs}
+                return {"scan_in": net, "flops": flops, "top_flops": top_flops, "passes": passes, "behind": behind,
+                        "inversions": inversions}
             if net in self.alias:
                 net = self.alias[net]
                 continue
             if net.startswith("1'b"):
                 raise CheckError(f"{scan_out} is tied to a constant after {len(flops)} flops")
-            name, pin, bit = self.driver(net)
+            name, pin, position = self.driver(net)
             cell, connections = self.instances[name]
             if SCAN_FLOP.match(cell) and pin == "QN":
                 flops.append(plain_name(name))
+                top_flops.append(plain_name(name))
                 inversions += 1
                 net = self.single(connections, "SI", name)
                 continue
-            if cell == self.block and pin == "scan_out":
-                stubs += 1
-                flops.append(f"{plain_name(name)}/chain{bit}")
-                net = connections["scan_in"][len(connections["scan_in"]) - 1 - bit]
+            if cell in self.blocks and pin == "scan_out":
+                block = self.blocks[cell]
+                port = self.block_pin(cell, connections, pin, position, name)
+                inner = block.trace(port)
+                chain = int(re.fullmatch(r"scan_out\[(\d+)\]", port).group(1))
+                if not passes:
+                    behind = len(top_flops)
+                flops.extend(f"{plain_name(name)}/{flop}" for flop in inner["flops"])
+                inversions += inner["inversions"]
+                passes.append((plain_name(name), chain, len(inner["flops"])))
+                net = connections["scan_in"][block.module.bits("scan_in").index(inner["scan_in"])]
                 continue
             for pattern, inverts in PASSING:
                 if pattern.match(cell):
@@ -130,33 +164,27 @@ class Tracer:
         return bits[0]
 
 
-def block_stub(path, block_module, block_chains):
-    """The block with only its ports and one flop for each of its chains."""
-    chain_clock = {bit: record["clock"] for bit, record in block_chains.items()}
-    lines = [f"module {block_module.name} ({', '.join(block_module.port_order)});"]
-    for name in block_module.port_order:
-        direction = block_module.ports.get(name)
-        if direction is None:
-            raise CheckError(f"port {name} of {block_module.name} has no direction")
-        size = block_module.ranges.get(name)
-        width = f" [{size[0]}:{size[1]}]" if size else ""
-        lines.append(f"  {direction}{width} {name};")
-    widths = block_module.ranges.get("scan_out")
-    if not widths or "scan_in" not in block_module.ranges:
-        raise CheckError(f"{block_module.name} has no scan_in and scan_out buses")
-    size = widths[0] - widths[1] + 1
-    if sorted(chain_clock) != list(range(size)):
-        raise CheckError(f"the block's chain table does not cover scan_out[{size - 1}:0]")
-    lines.append(f"  reg [{size - 1}:0] stage;")
-    lines.append("  assign scan_out = stage;")
-    for bit in range(size):
-        clock = chain_clock[bit]
-        if clock not in block_module.ports:
-            raise CheckError(f"the block has no clock port {clock}")
-        lines.append(f"  always @(posedge {clock}) stage[{bit}] <= scan_in[{bit}];")
-    lines.append("endmodule")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+def compare(scan_out, found, listed):
+    """Differences between a traced chain and its row in the chain table."""
+    problems = []
+    top = found["top_flops"]
+    if found["scan_in"] != listed["scan_in"]:
+        problems.append(f"{scan_out} starts at {found['scan_in']}, the chain table says {listed['scan_in']}")
+    if len(found["flops"]) != listed["length"]:
+        problems.append(f"{scan_out} passes {len(found['flops'])} flops, the chain table says {listed['length']}")
+    if len(top) != listed["top_length"]:
+        problems.append(f"{scan_out} passes {len(top)} flops of the level, the chain table says {listed['top_length']}")
+    wanted = [] if listed["block"] is None else [(listed["block"], listed["block_chain"], listed["block_length"])]
+    if found["passes"] != wanted:
+        problems.append(f"{scan_out} passes the block chains {found['passes'] or 'none'}, the chain table says {wanted or 'none'}")
+    if found["behind"]:
+        problems.append(f"{scan_out} has {found['behind']} flops of the level behind the block chain")
+    # the walk runs from scan_out back, so the table's last flop comes first
+    if listed["last"] and top and top[0] != table_name(listed["last"]):
+        problems.append(f"the last flop of {scan_out} is {top[0]}, the chain table says {listed['last']}")
+    if listed["first"] and top and top[-1] != table_name(listed["first"]):
+        problems.append(f"the first flop of {scan_out} is {top[-1]}, the chain table says {listed['first']}")
+    return problems
 
 
 def wrapper(path, module, clocks):
@@ -213,26 +241,33 @@ def main():
     if args.block and args.block in modules:
         raise CheckError(f"{args.netlist} holds the block {args.block} itself; give the level's own netlist")
 
-    cells = cell_models(args.cells, args.liberty)
-    files, directions = model_files([level], cells, args.out, skip=(args.block,) if args.block else ())
-
-    # the block's stub
-    stub_file = None
+    # the block's own netlist, linked under the level
+    block_modules = {}
     if args.block:
-        if not args.block_netlist or not args.block_chains:
-            raise CheckError("a level with a block needs --block-netlist and --block-chains")
+        if not args.block_netlist:
+            raise CheckError("a level with a block needs --block-netlist")
         block_modules = read_netlist(args.block_netlist)
         if args.block not in block_modules:
             raise CheckError(f"{args.block_netlist} has no module {args.block}")
+        if not any(cell == args.block for cell, _, _ in level.instances):
+            raise CheckError(f"{args.netlist} has no instance of {args.block}")
+        shared = set(block_modules) & set(modules)
+        if shared:
+            raise CheckError(f"both netlists define {', '.join(sorted(shared))}")
+
+    cells = cell_models(args.cells, args.liberty)
+    netlist_modules = list(modules.values()) + list(block_modules.values())
+    files, directions = model_files(netlist_modules, cells, args.out, own_modules=set(modules) | set(block_modules))
+    blocks = {}
+    if args.block:
         block_module = block_modules[args.block]
         directions[args.block] = dict(block_module.ports)
-        stub_file = os.path.join(args.out, f"{args.block}_stub.v")
-        block_stub(stub_file, block_module, load_chains(args.block_chains))
+        blocks[args.block] = Tracer(block_module, directions)
 
-    # chains as the netlist wires them
+    # chains as the netlists wire them
     if "scan_out" not in level.ranges or level.ranges["scan_out"][1] != 0:
         raise CheckError(f"{args.level} has no scan_out bus counted from 0")
-    tracer = Tracer(level, directions, args.block)
+    tracer = Tracer(level, directions, blocks)
     width = level.ranges["scan_out"][0] + 1
     rows = []
     problems = []
@@ -245,19 +280,11 @@ def main():
             continue
         listed = chains.get(bit)
         if listed:
-            if found["stubs"]:
-                problems.append(f"{scan_out} runs through the block, but the chain table lists it as chain {listed['chain']}")
-            if found["scan_in"] != listed["scan_in"]:
-                problems.append(f"{scan_out} starts at {found['scan_in']}, the chain table says {listed['scan_in']}")
-            if len(found["flops"]) != listed["length"]:
-                problems.append(f"{scan_out} passes {len(found['flops'])} flops, the chain table says {listed['length']}")
-            if listed["last"] and found["flops"] and found["flops"][0] != plain_name(listed["last"].replace("\\", "")):
-                problems.append(f"the last flop of {scan_out} is {found['flops'][0]}, the chain table says {listed['last']}")
-            if listed["first"] and found["flops"] and found["flops"][-1] != plain_name(listed["first"].replace("\\", "")):
-                problems.append(f"the first flop of {scan_out} is {found['flops'][-1]}, the chain table says {listed['first']}")
-        elif not (args.block and found["stubs"] == len(found["flops"]) == 1):
+            problems += compare(scan_out, found, listed)
+        elif found["top_flops"] or len(found["passes"]) != 1:
+            # a table from before the slices lists no block chain, which must then run alone
             problems.append(f"{scan_out} is in no chain of the table ({len(found['flops'])} flops)")
-        rows.append((bit, found["scan_in"], len(found["flops"]), found["inversions"] % 2, found["stubs"]))
+        rows.append((bit, found))
     for bit in chains:
         if bit >= width:
             problems.append(f"the chain table lists scan_out[{bit}], which the netlist lacks")
@@ -267,14 +294,14 @@ def main():
     # bench files
     table = os.path.join(args.out, "chains.txt")
     with open(table, "w") as handle:
-        for bit, _, length, inverts, _ in rows:
-            handle.write(f"{bit} {length} {inverts}\n")
+        for bit, found in rows:
+            handle.write(f"{bit} {len(found['flops'])} {found['inversions'] % 2}\n")
     clocks = sorted({record["clock"] for record in chains.values()} | {"clk_dsp", "clk_ring"})
     wrapper_file = os.path.join(args.out, "scan_dut.sv")
     wrapper(wrapper_file, level, [clock for clock in clocks if clock in level.ports])
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
-        for path in files + ([stub_file] if stub_file else []) + [args.netlist, wrapper_file, BENCH]:
+        for path in files + ([args.block_netlist] if args.block else []) + [args.netlist, wrapper_file, BENCH]:
             handle.write(os.path.abspath(path) + "\n")
 
     # simulation
@@ -282,26 +309,31 @@ def main():
     command = simulator_command(args.simulator, file_list, "scan_shift_tb", [f"+chains={os.path.abspath(table)}"])
     with open(os.path.join(args.out, "simulation.cmd"), "w") as handle:
         handle.write(command + "\n")
-    print(f"scan: {args.level}, {len(rows)} chains from {args.netlist}, simulating (log {log})")
+    linked = f" with {args.block_netlist}" if args.block else ""
+    print(f"scan: {args.level}, {len(rows)} chains from {args.netlist}{linked}, simulating (log {log})")
     status = run(command, log, args.timeout, "scan shift simulation", shell=True)
     text = open(log, errors="replace").read()
-    results = {int(bit): (int(checked), int(wrong)) for bit, checked, wrong in
-               re.findall(r"^CHAIN (\d+) length \d+ inverts \d+ checked (\d+) wrong (\d+)$", text, re.M)}
+    results = {int(bit): (int(length), int(checked), int(wrong)) for bit, length, checked, wrong in
+               re.findall(r"^CHAIN (\d+) length (\d+) inverts \d+ checked (\d+) wrong (\d+)$", text, re.M)}
 
     failed = []
-    print(f"{'port bit':>8}  {'scan_in':<12} {'flops':>5}  {'inverts':>7}  {'checked':>7}  {'wrong':>5}")
-    for bit, scan_in, length, inverts, stubs in rows:
-        checked, wrong = results.get(bit, (0, None))
-        note = "  (block stub)" if stubs else ""
-        print(f"{bit:>8}  {scan_in:<12} {length:>5}  {inverts:>7}  {checked:>7}  {'-' if wrong is None else wrong:>5}{note}")
-        if wrong is None or wrong or checked != PATTERN_BITS:
+    print(f"{'port bit':>8}  {'scan_in':<12} {'level':>5}  {'block chain':<20} {'flops':>5}  {'inverts':>7}  {'checked':>7}  {'wrong':>5}")
+    for bit, found in rows:
+        length = len(found["flops"])
+        shifted, checked, wrong = results.get(bit, (None, 0, None))
+        through = ", ".join(f"{name} {chain} ({count})" for name, chain, count in found["passes"]) or "-"
+        print(f"{bit:>8}  {found['scan_in']:<12} {len(found['top_flops']):>5}  {through:<20} {length:>5}  "
+              f"{found['inversions'] % 2:>7}  {checked:>7}  {'-' if wrong is None else wrong:>5}")
+        if wrong is None or wrong or checked != PATTERN_BITS or shifted != length:
             failed.append(bit)
     lines = [line for line in text.splitlines() if line.strip()]
     if status != 0 or failed or not lines or lines[-1].strip() != "SCAN PASS" or "SCAN FAIL" in text:
         print(tail(log, 30), end="")
         raise CheckError(f"scan shift of {args.level} failed (exit {status}, chains at port bits {failed or 'none'} wrong "
                          f"or unreported), see {log}")
-    print(f"scan: PASS, {len(rows)} chains of {args.level}, {PATTERN_BITS} bits each")
+    longest = max(len(found["flops"]) for _, found in rows)
+    print(f"scan: PASS, {len(rows)} chains of {args.level} at full length (the longest {longest} flops), "
+          f"{PATTERN_BITS} bits each")
 
 
 if __name__ == "__main__":

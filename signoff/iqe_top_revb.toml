@@ -70,7 +70,7 @@ reason = "the tester holds the scan inputs still in functional use, and inside e
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_channel_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops and stitched after the floorplan, and the RTL drives their scan_out bits low"
+reason = "the top's own flops are swapped for scan flops and stitched after the floorplan, the partitions' clk_dsp chains get a slice of them in front, so the partitions' scan inputs, which scan_en = 0 keeps off their flops, are driven anew, and the RTL drives the top's scan_out bits low"
