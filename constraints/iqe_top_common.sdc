@@ -75,13 +75,18 @@ if {$sdc_mode eq "shift"} {
 }
 set ring_budget 4000
 set scan_budget 4000
+set input_min 0
 if {$sdc_mode eq "flow"} {
   # The flow times scan ports within the 1 ns cycle, so that their hold is repaired.
   set scan_budget 0
+  # Flat timing counts the port budgets from a mean clock arrival that the partitions' registers
+  # pull about 12 ps earlier than the top's own do, so the flow repairs input hold against a
+  # reference 15 ps earlier.
+  set input_min -15
 }
 
 # sample inputs, west edge
-set_input_delay {*}$dsp -min 0 $samples
+set_input_delay {*}$dsp -min $input_min $samples
 set_input_delay {*}$dsp -max $sample_budget $samples
 
 # DAC lanes, the notch's inner edges
@@ -89,21 +94,21 @@ set_output_delay {*}$dsp -min 0 $lanes
 set_output_delay {*}$dsp -max $lane_budget $lanes
 
 # profile select, north edge
-set_input_delay {*}$dsp -min 0 $profile_select
+set_input_delay {*}$dsp -min $input_min $profile_select
 set_input_delay {*}$dsp -max $profile_budget $profile_select
 
 # register ring, north edge
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min $input_min $ring_inputs
 set_input_delay {*}$ring -max $ring_budget $ring_inputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 set_output_delay {*}$ring -max $ring_budget $ring_outputs
 
 # scan chains, north edge
-set_input_delay {*}$dsp -min 0 $dsp_scan_inputs
+set_input_delay {*}$dsp -min $input_min $dsp_scan_inputs
 set_input_delay {*}$dsp -max $scan_budget $dsp_scan_inputs
 set_output_delay {*}$dsp -min 0 $dsp_scan_outputs
 set_output_delay {*}$dsp -max $scan_budget $dsp_scan_outputs
-set_input_delay {*}$ring -min 0 $ring_scan_inputs
+set_input_delay {*}$ring -min $input_min $ring_scan_inputs
 set_input_delay {*}$ring -max $scan_budget $ring_scan_inputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
 set_output_delay {*}$ring -max $scan_budget $ring_scan_outputs

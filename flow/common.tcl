@@ -101,6 +101,14 @@ proc set_layout_dont_use {} {
   set_dont_use $dont_use
 }
 
+# hold repair, with the level's delay cells let in for it alone
+proc repair_hold {margin} {
+  global hold_cells hold_setup_margin max_repair_utilization
+  if {[llength $hold_cells]} { unset_dont_use $hold_cells }
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin -max_utilization $max_repair_utilization
+  if {[llength $hold_cells]} { set_dont_use $hold_cells }
+}
+
 proc load_stage {previous} {
   global build_dir
   read_db [file join $build_dir $previous $previous.odb]

@@ -95,7 +95,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
   set_dont_use [slvt_cells]
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+repair_hold $hold_margin
 connect_supplies
 detailed_placement
 check_placement -verbose -report_file_name [file join $stage_dir placement.rpt]

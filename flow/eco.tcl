@@ -26,7 +26,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
   set_dont_use [slvt_cells]
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
+repair_hold $eco_hold_margin
 connect_supplies
 detailed_placement
 global_route -end_incremental

@@ -53,6 +53,7 @@ set scan_max_length 2000
 set row_band 2.16
 
 # placement
+set kept_port_buffers {}
 set signal_layers M2-M5
 set place_density 0.62
 set max_wire_length 60
@@ -73,12 +74,15 @@ set clock_max_skew 25
 set memory_clock_pins {clk rclk wclk}
 # Sign-off reads hold inside the partition a few ps worse once the top is timed flat.
 set hold_margin 5
+set hold_cells {}
+set hold_setup_margin 0
 
 # routing
 set clock_layers M2-M5
 set route_adjustments {M2 0.3 M3-M5 0.2}
 # detailed routing starts only within this much of closure, in ps
 set route_slack_floor -20
+set route_repair_design 1
 
 # finish
 set finish_from eco

@@ -86,6 +86,7 @@ set scan_max_length 2000
 set row_band 2.16
 
 # placement
+set kept_port_buffers {rst_dsp_n rst_ring_n}
 set signal_layers M2-M7
 set place_density 0.5
 set max_wire_length 100
@@ -105,12 +106,22 @@ set clock_max_slew 35
 set clock_max_skew 25
 set memory_clock_pins {}
 set hold_margin 0
+# The rows by the ports are full, and the delay cells give hold repair more delay per site there
+# than buffers do.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# With the delay cells, hold repair padded the generator's shaping loop down to 11 ps of setup slack,
+# so it keeps this much in hand.
+set hold_setup_margin 25
 
 # routing: over the partitions only M6 and M7 are free, since their abstracts block M1 to M5
 set clock_layers M2-M7
 set route_adjustments {M2 0.3 M3-M7 0.2}
 # detailed routing starts only within this much of closure, in ps
 set route_slack_floor -20
+# At global route the design repair of the nets over the partitions either finds no room and is
+# taken back, or buffers about 7,000 nets and pushes the tree's leaf buffers aside, which moved the
+# DAC registers' clock by 40 ps. The top leaves that repair to the ECO, on extracted wires.
+set route_repair_design 0
 
 # ECO on the extracted routes, in ps
 set eco_hold_margin 3

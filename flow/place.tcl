@@ -13,6 +13,11 @@ set slvt {*_ASAP7_75t_SL}
 set_dont_use $slvt
 
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+# Timing repair may take out the port buffer of an input that feeds only synchronizers, and every
+# switching port needs one.
+foreach port $kept_port_buffers {
+  set_dont_touch [get_cells -of_objects [get_nets -of_objects [get_ports $port]]]
+}
 connect_supplies
 
 global_placement -timing_driven -density $place_density -skip_initial_place

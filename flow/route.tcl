@@ -29,14 +29,14 @@ file rename -force [file join $stage_dir metrics.json] [file join $stage_dir met
 
 # repair on the global routes, rerouting what it touched
 global_route -start_incremental
-repair_design
+if {$route_repair_design} { repair_design }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
 if {[sta::worst_slack_cmd max] < 0} {
   unset_dont_use [slvt_cells]
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
   set_dont_use [slvt_cells]
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+repair_hold $hold_margin
 connect_supplies
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
