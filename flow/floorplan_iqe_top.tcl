@@ -128,22 +128,35 @@ proc scan_area {insts} {
 }
 
 # A region of the given length along x or y at a fixed side, as deep as its cells need at the
-# planned fill, but at least two rows or, across rows, three flops.
-proc pipeline_region {name insts axis low high side base} {
+# planned fill, but at least two rows or, across rows, three flops. A region across rows may be cut
+# into bands of whole rows, given as {rows gap}, to leave rows free between them.
+proc pipeline_region {name insts axis low high side base {bands {}}} {
   global pipeline_fill row_height
   set length [expr {max($high - $low, 2.0)}]
   set least [expr {$axis eq "x" ? 2 * $row_height : 4.0}]
   set depth [expr {max($least, [scan_area $insts] / $pipeline_fill / $length)}]
   set far [expr {$base + $side * $depth}]
   if {$axis eq "x"} {
-    set box [list $low [expr {min($base, $far)}] [expr {$low + $length}] [expr {max($base, $far)}]]
+    set boxes [list [list $low [expr {min($base, $far)}] [expr {$low + $length}] [expr {max($base, $far)}]]]
+  } elseif {![llength $bands]} {
+    set boxes [list [list [expr {min($base, $far)}] $low [expr {max($base, $far)}] [expr {$low + $length}]]]
   } else {
-    set box [list [expr {min($base, $far)}] $low [expr {max($base, $far)}] [expr {$low + $length}]]
+    lassign $bands rows gap
+    set bottom [expr {floor($low / $row_height) * $row_height}]
+    set top [expr {ceil(($low + $length) / $row_height) * $row_height}]
+    set boxes {}
+    for {set y $bottom} {$y < $top - $row_height / 2} {set y [expr {$y + ($rows + $gap) * $row_height}]} {
+      lappend boxes [list [expr {min($base, $far)}] $y [expr {max($base, $far)}] [expr {min($y + $rows * $row_height, $top)}]]
+    }
   }
   set region [odb::dbRegion_create [ord::get_db_block] $name]
-  odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+  }
   foreach inst $insts { $region addInst $inst }
-  puts [format "region %s: %d cells in %.2f %.2f %.2f %.2f" $name [llength $insts] {*}$box]
+  lassign [lindex $boxes 0] x1 y1
+  lassign [lindex $boxes end] x0 y0 x2 y2
+  puts [format "region %s: %d cells in %.2f %.2f %.2f %.2f, %d box(es)" $name [llength $insts] $x1 $y1 $x2 $y2 [llength $boxes]]
 }
 
 proc pin_span {inst pattern} {
@@ -198,8 +211,10 @@ foreach channel {0 1 2 3 4 5 6 7} {
     lassign [port_span dac${channel}_* x] low high
     pipeline_region out3_$channel [instances_named u_out_pipe_$channel.stage3_*] x $low $high 1 [expr {$notch_y + $c + 0.3}]
   } else {
+    set bands {}
+    if {[info exists south_dac_region_rows]} { set bands $south_dac_region_rows }
     lassign [port_span dac${channel}_* y] low high
-    pipeline_region out3_$channel [instances_named u_out_pipe_$channel.stage3_*] y $low $high -1 [expr {$notch_x - $c - 0.3}]
+    pipeline_region out3_$channel [instances_named u_out_pipe_$channel.stage3_*] y $low $high -1 [expr {$notch_x - $c - 0.3}] $bands
   }
 
   # the last stage of the profile strobe and B3 by the partition's inputs

@@ -10,9 +10,9 @@ set design iqe_top
 # west by revision_b_strip and the DAC pins of the south row move with it.
 set revision B
 
-# clock tree
-# With leaf clusters of 20 um the tree came out 50 ps longer at FF than revision A's (mean arrival
-# 331 against 280 ps). The derates grow with it, so every input port needed more hold delay than the
-# rows beside the ports could take, and hold repair stopped short. Clusters of at most 16 um bring
-# the latency back to revision A's.
-set clock_cluster_diameter 16
+# placement regions
+# Between u_channel_5's halo and the notch, the DAC registers of the south row have 2.5 um of rows
+# (4.9 um in revision A), and their regions took all of it. With no place there for the leaf
+# buffers of the clock tree or the lanes' inverters, the lanes ran up to 100 um away and back, and
+# these registers set the latency of the whole tree. Their regions stop for 5 rows after every 15.
+set south_dac_region_rows {15 5}
