@@ -172,6 +172,11 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance} -d
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance} -digits 1 > ${prefix}_hold.rpt
 report_checks -path_delay max -group_path_count 1000 -slack_max 0 -format end > ${prefix}_setup_failing.rpt
 report_checks -path_delay min -group_path_count 1000 -slack_max 0 -format end > ${prefix}_hold_failing.rpt
+if {$mode eq "shift"} {
+  # scan_en's own way to every scan mux and clock gate, which only this mode times
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 3 -format end > ${prefix}_scan_en.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 3 -format end >> ${prefix}_scan_en.rpt
+}
 
 proc worst_slack {side} {
   with_output_to_variable text { report_worst_slack -$side -digits 3 }
