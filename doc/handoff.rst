@@ -8,49 +8,45 @@ as a hard block, time it and merge its GDS. The partition's files are the
 same in both folders, since both revisions hold the same partition.
 
 ``make handoff`` writes the abstracts of the top (``make top-abstract``,
-and ``make top-revb-abstract`` once revision B is finished) and then runs
+and ``make top-revb-abstract`` once revision B is finished), checks that
+every pin of each abstract can be reached, writes the constraints of each
+mode and corner and checks them against the sign-off, and then runs
 ``scripts/handoff.py``, which only copies. It writes revision B once
 ``build/iqe_top_revb/finish`` exists. A revision is refused if a file is
 missing, if a level's sign-off run did not end in ``SIGNOFF PASS``, or if
 any built file that the run read (DEF, GDS, the partition's abstract) has
 changed since. The sign-off runs of revision A are ``build/signoff/iqe_channel``
 and ``build/signoff/iqe_top``, and that of revision B's top is
-``build/signoff/iqe_top_revb``.
+``build/signoff/iqe_top_revb``. Each folder is finally read back against
+its manifest.
 
 Contents
 --------
 
-``LEVEL`` is ``iqe_top`` or ``iqe_channel``, and ``CORNER`` is ``ss``
-(0.63 V, 100 C), ``tt`` or ``ff``.
+``LEVEL`` is ``iqe_top`` or ``iqe_channel``, ``MODE`` is ``func`` or
+``shift``, and ``CORNER`` is ``ss`` (0.63 V, 100 C), ``tt`` or ``ff``.
 
-==============================  =====================================  ================================================
-File                            Source                                 Contents
-==============================  =====================================  ================================================
-``gds/iqe_top.gds``             ``build/TOP/final/final.gds``          The top, merged with the cells and the partition
-``gds/iqe_channel.gds``         ``build/iqe_channel/final/final.gds``  The partition alone
-``lef/LEVEL.lef``               ``build/LEVEL/abstract/``              Abstract with signal and supply pins
-``lib/LEVEL_CORNER.lib``        ``build/LEVEL/abstract/``              Timing view of one corner
-``netlist/LEVEL.v``             sign-off run, ``layout/final.v``       Final netlist without fillers and taps
-``spef/LEVEL_CORNER.spef``      sign-off run, ``parasitics/``          Parasitics that the sign-off timed
-``sdc/LEVEL_func.sdc``          ``constraints/``                       Sign-off constraints, functional mode
-``sdc/LEVEL_shift.sdc``         ``constraints/``                       Sign-off constraints, scan shift mode
-``sdc/LEVEL_common.sdc``        ``constraints/``                       Shared part, sourced by both modes
-``pins/LEVEL.csv``              final DEF of the level                 Pin order, see below
-``runs/README.rst``             ``runs/``                              Runs table
-``runs/signoff.csv``            ``runs/``                              Sign-off figures of every level
-``doc/integration.rst``         ``doc/``                               Integration notes
-``doc/handoff.rst``             ``doc/``                               This description
-``MANIFEST``                                                           SHA-256 of every file, and the commit
-==============================  =====================================  ================================================
+================================  =====================================  ================================================
+File                              Source                                 Contents
+================================  =====================================  ================================================
+``gds/iqe_top.gds``               ``build/TOP/final/final.gds``          The top, merged with the cells and the partition
+``gds/iqe_channel.gds``           ``build/iqe_channel/final/final.gds``  The partition alone
+``lef/LEVEL.lef``                 ``build/LEVEL/abstract/``              Abstract with signal and supply pins
+``lib/LEVEL_CORNER.lib``          ``build/LEVEL/abstract/``              Timing view of one corner
+``netlist/LEVEL.v``               sign-off run, ``layout/final.v``       Final netlist without fillers and taps
+``spef/LEVEL_ss.spef``            sign-off run, ``parasitics/SS.spef``   Parasitics that the sign-off extracted
+``sdc/LEVEL_MODE_CORNER.sdc``     ``build/LEVEL/sdc/``                   Sign-off constraints with the port delays as numbers
+``pins/LEVEL.csv``                final DEF of the level                 Pin order, see below
+``runs/README.rst``               ``runs/``                              Runs table
+``runs/signoff.csv``              ``runs/``                              Sign-off figures of every level
+``doc/integration.rst``           ``doc/``                               Integration notes
+``doc/handoff.rst``               ``doc/``                               This description
+``MANIFEST``                                                             SHA-256 of every file, and the commit
+================================  =====================================  ================================================
 
-``TOP`` is ``iqe_top`` for revision A and ``iqe_top_revb`` for revision B.
-The cell is named ``iqe_top`` in both.
-
-The sign-off extracts the parasitics once with one set of rules, so the
-three SPEF files of a level are the same file under each corner's name.
-The SDC files source ``/opt/signoff/sdc.tcl``, which counts the port
-budgets from the mean clock arrival of the layout. A chip that times the
-top from its Liberty views does not need them.
+``TOP`` is ``iqe_top`` for revision A and ``iqe_top_revb`` for revision B,
+and the top's ``build/LEVEL`` folder is ``build/TOP``. The cell is named
+``iqe_top`` in both.
 
 Abstracts
 ---------
@@ -63,10 +59,96 @@ top of the views. The LEF blocks each layer that the level uses over the
 whole die, M1 to M5 for the partition and M1 to M7 for the top. The top's
 notch and the layers from M8 up are left free to the chip.
 
-Note that the DAC pins stand 0.1 um inside the notch's edges, so the
-obstruction on their layer (M5 on the notch's north edge, M4 on its west
-edge) lies between the notch and each pin. The chip's router must reach
-them across that strip, which in the layout is empty.
+Every signal pin must reach the outline on its own layer, so that the
+chip's router can get to it from outside. The DAC pins are placed and
+routed 0.1 um inside the notch's edges, because the router takes the
+notch for an obstruction and a pin that touches it breaks the short and
+end-of-line rules (r05). The sign-off's own checker sees no fault in a
+pin on the notch's edge, so the gap is a workaround for the router alone,
+and the finish stage draws each such pin out to the edge once routing is
+checked. In the LEF these pins then touch the notch as the other pins
+touch the outer edges.
+
+``scripts/check_lef_access.py`` checks each LEF that goes out. Every
+signal pin must have a way to the outline on its own layer, as wide as
+the pin with the layer's widest spacing on both sides, that no obstruction
+overlaps. The outline is the DEF's L for the top and the LEF's rectangle
+for the partition. A pin on the outline passes as it is, like the
+partition's pins, which lie under the obstruction but on the edge.
+``make handoff`` stops if any pin fails. On the abstracts of the layouts
+of commits 48ee2ee (A) and e3fe6ca (B), whose DAC pins stood inside the
+notch, the check failed on exactly the 392 DAC pins, and it passes on the
+layouts of release 1.0:
+
+============================  ===============================  =========================
+Abstract                      48ee2ee and e3fe6ca              Release 1.0
+============================  ===============================  =========================
+``iqe_top``, revision A       505 of 897 pins reach the edge   897 of 897
+``iqe_top``, revision B       505 of 897 pins reach the edge   897 of 897
+``iqe_channel``               189 of 189                       189 of 189
+============================  ===============================  =========================
+
+In a chip-level trial with the router, the top placed as a block and 18
+DAC pins of both notch edges wired to chip pins, the old LEF left 18
+shorts with the top's obstruction. A trial LEF with the obstruction cut
+back around each DAC pin left none. The drawn-out pins, which replaced
+that cut, were not routed to in such a trial.
+
+Constraints
+-----------
+
+The sign-off constraints count each port budget from the mean clock
+arrival of the layout, through ``/opt/signoff/sdc.tcl``, which a chip's
+timer does not have. ``scripts/handoff_sdc.py`` therefore writes one file
+for each level, mode and corner, in which every port delay is a number
+from the clock edge at the block's clock pin. It runs one timer session
+for each mode and corner in OpenROAD, the sign-off's own timer, because
+the layout tool's timer came out 0.3 ps away from the sign-off on the
+partition's worst setup path, more than the check below allows. Each
+session reads the database, the SPEF and the Liberty views that the
+sign-off timed at that corner, sources the original SDC as the sign-off
+does, and writes the constraints back with ``write_sdc``.
+
+The sign-off's ``sdc.tcl`` picks a reference register whose clock
+arrival is nearest the mean, and the timer counts a port delay from that
+register's arrival on the same side of the check, late for ``-max`` and
+early for ``-min``. The session adds that arrival to every input delay and
+takes it off every output delay. The head of each file names the
+reference register and both arrivals. For example, at SS in revision A of
+release 1.0:
+
+=============  ============  ==============  ==========  ==========  =====================
+Ports          Clock         Budget          Early       Late        Written, -min, -max
+=============  ============  ==============  ==========  ==========  =====================
+``s_axis*``    ``clk_dsp``   0, 450 ps in    396.641 ps  456.016 ps  396.641, 906.016 ps
+``dac*``       ``clk_dsp``   0, 500 ps out   396.641 ps  456.016 ps  -396.641, 43.984 ps
+``ring_in*``   ``clk_ring``  0, 4000 ps in   378.436 ps  432.855 ps  378.436, 4432.855 ps
+=============  ============  ==============  ==========  ==========  =====================
+
+Note that the mean arrival itself (426 ps for ``clk_dsp`` at SS) would
+not do, since the timer takes the late or early arrival of the reference
+register, and the port slacks would move by some 30 ps.
+
+The same session then reads the new file as a second mode, with the same
+views and parasitics, and times both. For each port group (a bus or a
+single port) the worst setup and hold slack must agree within 0.1 ps,
+else ``make handoff`` stops. It also stops if the original file, as this
+session reads it, sets any port delay or reference register other than
+those in the sign-off run's ``timing/MODE/CORNER/sta.tsv``, or gives a
+worst setup or hold slack more than 0.1 ps from the run's. The figures
+of each session are in ``build/LEVEL/sdc/LEVEL_compare.txt``. Units are
+ps and fF, as in ``constraints/``.
+
+Parasitics
+----------
+
+The sign-off extracts each level once, with ASAP7's single set of rules,
+in the job of its SS corner, and times all three corners with that file.
+Its ``TT.spef`` and ``FF.spef`` are byte-for-byte copies of ``SS.spef``,
+so the folder holds the one extraction, ``spef/LEVEL_ss.spef``.
+``scripts/handoff.py`` hands over every SPEF that an extraction job of the
+run wrote, and refuses a run whose other corners' files are not copies of
+one of these.
 
 Pin order
 ---------
@@ -87,12 +169,15 @@ Column          Meaning
 ``x_um, y_um``  Centre of the pin shape, from the level's origin
 ==============  ===========================================================
 
-For example, ``dac0_data[0],output,notch_north,1,M5,305.772,115.972`` is
-the westernmost pin on the notch's north edge of revision A.
+For example, ``clk_dsp,input,north,71,M5,290.604,223.788`` is the 71st
+pin from the west on the north edge. A pin with more than one shape, such
+as a DAC pin drawn out to the notch's edge, is given by the centre of all
+of them.
 
 Checking a folder
 -----------------
 
-The files can be checked against the manifest with::
+``make handoff`` reads each folder back against its manifest. The same
+check by hand::
 
    cd build/handoff/A && grep -v '^#' MANIFEST | sha256sum -c

@@ -40,10 +40,41 @@ def level_files(build, level, level_dir, signoff_dir):
     }
     for corner in CORNERS:
         files[f"lib/{level}_{corner}.lib"] = f"{build}/{level_dir}/abstract/{level}_{corner}.lib"
-        files[f"spef/{level}_{corner}.spef"] = f"{signoff_dir}/parasitics/{corner.upper()}.spef"
-    for mode in MODES + ("common",):
-        files[f"sdc/{level}_{mode}.sdc"] = f"constraints/{level}_{mode}.sdc"
+        for mode in MODES:
+            files[f"sdc/{level}_{mode}_{corner}.sdc"] = f"{build}/{level_dir}/sdc/{level}_{mode}_{corner}.sdc"
     return files
+
+
+def extracted_parasitics(signoff_dir, level):
+    """SPEF files that the sign-off's extraction wrote, by extraction corner. Its timing corners
+    may share one extraction under several names; such a copy is handed over once."""
+    folder = os.path.join(signoff_dir, "parasitics")
+    problems = []
+    extracted = {}
+    for corner in CORNERS:
+        spef = os.path.join(folder, f"{corner.upper()}.spef")
+        if os.path.exists(os.path.join(folder, f"{corner.upper()}.tcl")):
+            if not os.path.exists(spef):
+                problems.append(f"{spef}, which the extraction of {corner.upper()} writes, is missing")
+            else:
+                extracted[corner] = spef
+    if not extracted:
+        return {}, [f"{folder} holds no extraction of the sign-off"]
+    digests = {sha256(path) for path in extracted.values()}
+    for corner in CORNERS:
+        spef = os.path.join(folder, f"{corner.upper()}.spef")
+        if corner in extracted:
+            continue
+        if not os.path.exists(spef):
+            problems.append(f"{spef} is missing")
+        elif sha256(spef) not in digests:
+            problems.append(f"{spef} is none of the extractions of the run ({', '.join(sorted(extracted))})")
+    return {f"spef/{level}_{corner}.spef": path for corner, path in extracted.items()}, problems
+
+
+def run_path(path, build):
+    """The name under which a sign-off run, which reads the project's build folder, lists a built file."""
+    return "build/" + os.path.relpath(path, build)
 
 
 def check_signoff(signoff_dir, build, def_path, gds_path):
@@ -58,12 +89,13 @@ def check_signoff(signoff_dir, build, def_path, gds_path):
         problems.append(f"{report_path}: verdict {report.get('verdict')}, not PASS")
     inputs = report.get("inputs", {})
     for path in (def_path, gds_path):
-        if os.path.relpath(path) not in inputs:
+        if run_path(path, build) not in inputs:
             problems.append(f"{report_path}: the run did not judge {path}")
     # Every built file that the run read must still be the one it read.
-    for path, digest in sorted(inputs.items()):
-        if not path.startswith(build.rstrip("/") + "/"):
+    for name, digest in sorted(inputs.items()):
+        if not name.startswith("build/"):
             continue
+        path = os.path.join(build, name[len("build/"):])
         if not os.path.exists(path):
             problems.append(f"{path}, judged by {report_path}, is missing")
         elif sha256(path) != digest:
@@ -140,17 +172,20 @@ def pin_order(def_path, csv_path):
         name = re.search(r"-\s+(\S+)", statement)
         if not name or re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
             continue
-        layer = re.search(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        shapes = re.findall(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
-        if not layer or not place:
+        if not shapes or not place:
             sys.exit(f"handoff: pin {name.group(1)} in {def_path} has no placed shape")
         direction = re.search(r"\+\s*DIRECTION\s+(\S+)", statement)
-        x0, y0, x1, y1 = (int(value) for value in layer.group(2, 3, 4, 5))
+        # A pin drawn out to the outline has more than one shape; its centre is that of them all.
+        boxes = [[int(value) for value in shape[1:]] for shape in shapes if shape[0] == shapes[0][0]]
+        x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
         dx, dy = rotate((x0 + x1) / 2, (y0 + y1) / 2, place.group(3))
         x, y = int(place.group(1)) + dx, int(place.group(2)) + dy
         edge = min(edges, key=lambda item: distance_to_segment(x, y, item[1], item[2]))
         pins.append({"name": name.group(1), "direction": direction.group(1).lower() if direction else "",
-                     "edge": edge[0], "horizontal": edge[1][1] == edge[2][1], "layer": layer.group(1), "x": x, "y": y})
+                     "edge": edge[0], "horizontal": edge[1][1] == edge[2][1], "layer": shapes[0][0], "x": x, "y": y})
 
     rows = []
     for edge in sorted({pin["edge"] for pin in pins}):
@@ -181,14 +216,19 @@ def assemble(revision, build, signoff_root, out):
     top_run = os.path.join(signoff_root, setting["signoff"])
     files = level_files(build, PARTITION, PARTITION, partition_run)
     files.update(level_files(build, TOP, top_dir, top_run))
+    problems = []
+    for level, run in ((PARTITION, partition_run), (TOP, top_run)):
+        parasitics, found = extracted_parasitics(run, level)
+        files.update(parasitics)
+        problems += [f"{level}: {problem}" for problem in found]
     files["runs/README.rst"] = "runs/README.rst"
     files["runs/signoff.csv"] = "runs/signoff.csv"
     files["doc/integration.rst"] = "doc/integration.rst"
     files["doc/handoff.rst"] = "doc/handoff.rst"
     definitions = {PARTITION: f"{build}/{PARTITION}/finish/finish.def", TOP: f"{build}/{top_dir}/finish/finish.def"}
 
-    problems = [f"{source} is missing" for source in sorted(set(files.values()) | set(definitions.values()))
-                if not os.path.exists(source)]
+    problems += [f"{source} is missing" for source in sorted(set(files.values()) | set(definitions.values()))
+                 if not os.path.exists(source)]
     if not problems:
         problems += check_signoff(partition_run, build, definitions[PARTITION], files[f"gds/{PARTITION}.gds"])
         problems += check_signoff(top_run, build, definitions[TOP], files[f"gds/{TOP}.gds"])
