@@ -239,7 +239,7 @@ PICTURE_WIDTH ?= 1200
 
 pictures:
 	@mkdir -p $(PICTURES)
-	@for level in iqe_channel iqe_top; do \
+	@for level in iqe_channel iqe_top iqe_top_revb; do \
 	  for stage in floorplan place finish; do \
 	    def=$(BUILD)/$$level/$$stage/$$stage.def; \
 	    if [ -f $$def ]; then \

@@ -6,7 +6,9 @@ working concrete cases through it. Each row below is a fault that a case
 showed, with its severity, the fix that is now in the specification, and the
 test or run that covers it. Rows D1 to D5 came from a second reading of the
 plan, after the specification was first written, D6 from the reference
-model, and D7 from reading the RTL. The bench runs named here are the
+model, and D7 from reading the RTL. Rows C1 to C6 came from a reading of
+the closed layouts and their records after the RTL was frozen. The bench
+runs named here are the
 eleven runs of tb/iqe_tb.sv (see tb/README.rst); all of them pass, and the
 sign-off runs named are recorded in runs/.
 
@@ -177,3 +179,66 @@ sign-off runs named are recorded in runs/.
        more; the interface states this ratio. The profile buffer is held by
        BUSY in any case.
      - Reasoning only; no test runs the clocks closer than 10:1.
+   * - C1
+     - The outline was not among the locked limits, so a later run could
+       grow either level's die without any check failing.
+     - minor
+     - The limits carry a goal on ``die_area_um2`` for both levels (7,750
+       um2 for the partition, 104,600 um2 for the top's bounding box, which
+       both revisions share).
+     - Every whole sign-off (r12).
+   * - C2
+     - Both sign-off modes held ``scan_en`` by case analysis, so its
+       distribution from the north-edge pin to about 24,000 scan muxes in
+       nine hardened blocks was timed by nothing that signs off. The flow
+       gave it one 1 ns cycle at each level, which the two levels together
+       could not meet.
+     - serious
+     - Mode ``shift`` leaves ``scan_en`` free with the specification's 4 ns
+       at the top's pin. The rest of the shift cycle is split, 2.5 ns to
+       the top and 3.5 ns to each partition (input delay 6.5 ns), and the
+       flow uses the same delays with a 10 ns bound in place of its 1 ns
+       clock. The crossings are listed for mode ``shift`` as well, since its
+       capture paths are now timed.
+     - Sign-off timing in mode ``shift`` at both levels and flat (r09).
+   * - C3
+     - The top's three clk_dsp chains held 1,322 flops and the partitions'
+       751 to 755, so every pattern took 1,322 shift cycles where 816 would
+       do. The top's shift check stood a one-flop stub in for each
+       partition.
+     - minor
+     - The top's scan stage puts a slice of its clk_dsp flops, chosen by
+       place, in front of each partition chain, so the longest chain holds
+       816 flops. The shift check links the partition's routed netlist and
+       shifts every chain at its full length.
+     - ``make check-scan`` on both revisions, and the floorplan check's
+       balance item (r10).
+   * - C4
+     - Revision B's clock tree needed a cluster diameter of its own, found
+       by trial, and read 27.5 ps of port skew against 30 ps. Its flat setup
+       was 21 ps below the top's own.
+     - minor
+     - The south row's DAC regions filled the 2.5 um of rows that revision B
+       leaves beside the notch, so leaf buffers and lane inverters stood far
+       away and these registers set the tree's latency. The regions now stop
+       for 5 rows after every 15, and both revisions use the same clusters.
+     - r11.
+   * - C5
+     - The DAC pins stood 0.1 um inside the notch's edges, and the top's
+       abstract blocked the die on every layer, so a chip router honouring
+       the LEF could reach none of them.
+     - serious
+     - After the router's last check, each pin shape on a notch edge is
+       drawn out to that edge on its own layer, in the database, the GDS
+       and the abstract.
+     - The hand-off's own LEF check (r12).
+   * - C6
+     - The hand-off SDC sourced the sign-off command's Tcl procedures from a path
+       of this machine, and the three SPEF files of a level were one file
+       under three names.
+     - minor
+     - The hand-off SDC has every port delay as a number for each mode and
+       corner, written in a timer session on the signed-off layout and
+       checked there against the original. The folder holds the one SPEF
+       that the sign-off extracted, named for its corner.
+     - ``make handoff`` (r12).

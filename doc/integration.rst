@@ -36,11 +36,24 @@ Clocks and resets
 -----------------
 
 ``clk_dsp`` runs at 1.0 GHz and ``clk_ring`` at 100 MHz, asynchronous to
-each other. Both enter on the north edge. The top's trees reach their
-registers 439 ps after the clock pin at the slow corner, which the Liberty
-views carry. The block was closed with a BUFx2 cell driving every port, the clocks
-included, and its Liberty views were written without a driving cell, so the
-chip's own driver counts on top of them.
+each other. Both enter on the north edge. The chip's tree must balance
+against the mean arrival at the top's registers, which the Liberty views
+carry. In release 1.0 (r13) it is:
+
+=========  ==========  ==============  ==============
+Clock      Corner      Revision A      Revision B
+=========  ==========  ==============  ==============
+clk_dsp    SS          426 ps          427 ps
+clk_dsp    FF          262 ps          262 ps
+clk_ring   SS          406 ps          376 ps
+clk_ring   FF          248 ps          232 ps
+=========  ==========  ==============  ==============
+
+The partitions' registers arrive about 12 ps ahead of the top's in
+revision A (flat timing, r11), so a chip that times the block flat sees a
+mean that much earlier. The block was closed with a BUFx2 cell driving
+every port, the clocks included, and its Liberty views were written
+without a driving cell, so the chip's own driver counts on top of them.
 
 ``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and active low, and are
 synchronized inside. Each must stay low for at least 8 clk_ring cycles (80
@@ -68,11 +81,22 @@ Power
 
 VDD and VSS are pins on the top's M7 straps (0.544 um every 5.4 um), over
 M6 straps of 0.544 um every 2.7 um, which drop onto the partitions' M5 pins.
-The static drop of 1.16% on the worst rail was measured with every M7 pin
-shape held at the supply, at the workload's 207.6 mW, with 3 mW for each
-profile memory and 5 mW for each delay-line memory. The chip's grid must
-therefore feed every M7 strap from above; the 2.5% budget per rail leaves
-1.34% for the chip's own grid and bumps down to these pins.
+The static drop on the worst rail was measured at each level with every
+pin shape of its top layer held at the supply, at the workload's power,
+with 3 mW for each profile memory and 5 mW for each delay-line memory. The
+levels' drops add, since a partition's grid hangs from the top's:
+
+===============================  ==============  =====================
+Level                            Worst rail      Power of the level
+===============================  ==============  =====================
+``iqe_channel`` (from its M5)    0.47%           23.7 mW
+``iqe_top`` (from its M7)        1.16%           206.4 mW, all levels
+The block, from its M7 pins      1.63%           of the 2.5% per rail
+===============================  ==============  =====================
+
+These are the figures of release 1.0 (r13), the same in both revisions.
+The chip's grid must feed every M7 strap from above, and has the remaining
+0.87% for its own grid and bumps down to these pins.
 
 The memories have only a typical timing view, so every path through them
 carries a 10% derate and every figure that rests on them is an estimate.
@@ -80,10 +104,34 @@ carries a 10% derate and every figure that rests on them is an estimate.
 Test
 ----
 
-``scan_in[35:0]`` and ``scan_out[35:0]`` are 36 chains: bits 4c to 4c+3
-are the four chains of partition c (751, 751 and 755 flops on clk_dsp, 181
-on clk_ring), and bits 32 to 35 the top's own (three of 1,322 flops on
-clk_dsp, one of 119 on clk_ring). Chains shift at 10 ns with ``scan_en``
-and ``test_mode`` at 1. ASAP7's scan flop has only an inverted output, so
-a chain inverts where its flop count is odd; the chain tables in the build
-give each chain's order. ``test_mode`` holds the memories' enables low.
+``scan_in[35:0]`` and ``scan_out[35:0]`` are 36 chains, each in one clock
+domain. Bits 4c to 4c+2 first pass a slice of the top's clk_dsp flops that
+stand near partition c, then that partition's clk_dsp chains; bit 4c+3 is
+the partition's clk_ring chain alone. Bits 32 to 35 are the top's own.
+
+==============  ========  =================  ===============  =======
+Chains          Clock     Top flops          Partition flops  Total
+==============  ========  =================  ===============  =======
+4c, 4c+1        clk_dsp   65                 751              816
+4c+2            clk_dsp   61                 755              816
+4c+3            clk_ring  none               181              181
+32, 33, 34      clk_dsp   814, 812, 812      none             the same
+35              clk_ring  119                none             119
+==============  ========  =================  ===============  =======
+
+The 22,022 clk_dsp flops over 27 chains balance at 815.6, so every pattern
+takes 816 shift cycles. The chain tables in the build (``chains.json`` of
+each level's scan stage) give the first and last flop of every slice and
+chain, and ``make check-scan`` shifts every chain end to end through the
+routed netlists of both levels.
+
+Chains shift at 10 ns with ``scan_en`` and ``test_mode`` at 1. ASAP7's scan
+flop has only an inverted output, so a chain inverts where its flop count
+is odd. ``test_mode`` holds the memories' enables low.
+
+``scan_en`` is timed in mode ``shift``. It must reach the block's pin no
+later than 4 ns after the shift clock's edge at the block's registers, and
+hold until the edge. Inside, the top takes up to 2.5 ns to bring it to the
+partitions and each partition up to 3.5 ns. In release 1.0 the worst
+setup slack from the pin is +4.08 ns (revision A) and +4.58 ns (revision
+B) at SS, and the worst hold slack +60 ps and +65 ps at FF (r09, r13).

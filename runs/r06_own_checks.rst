@@ -21,7 +21,16 @@ The scan check traced all 36 top chains and the partition's four against
 the flow's chain tables and shifted 96 bits through each, at 10 ns with
 ``scan_en`` and ``test_mode`` at 1: the partition's chains of 751, 751, 755
 and 181 flops and the top's of 1,322 (three) and 119 flops, with every bit
-right. The four-state reset check held both resets for 8 clk_ring cycles
+right.
+
+Correction: at the top, that check stood a stub with one flop in for each
+partition, so the 32 chains through the partitions were shifted through
+the top's wiring and the stub, not through a partition's routed netlist.
+Only the top's four own chains were shifted at their full length there.
+Since r10 the top's check links the partition's routed netlist and shifts
+every chain end to end.
+
+The four-state reset check held both resets for 8 clk_ring cycles
 from an all-X start and read 5,408 DAC samples and 64 ring samples on the
 RTL, the synthesized netlists and the routed netlists: none unknown, none
 non-zero.
