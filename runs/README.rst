@@ -7,7 +7,8 @@ uncertainty; hold is at the fast corner once a clock tree exists. A dash is
 a figure that the stage reached does not have yet. The RTL is frozen at
 commit 9901c70; a later change to it needs a reason from a report, a review
 or a failing test, recorded here. Each row names the
-commit it was made from and its record.
+commit it was made from and its record; a row marked "trial" came from a
+work tree that was never committed, and its record says what it held.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,87 @@ commit it was made from and its record.
      - \-
      - \-
      - r08_release_run.rst
+   * - r09
+     - 4c4ea4b
+     - iqe_channel
+     - sign-off, scan_en timed in shift
+     - +2,793 (scan_en)
+     - 0
+     - +30.4 (scan_en)
+     - 0
+     - 0
+     - 18,609
+     - 2,708 cells, 7,743 die
+     - r09_scan_enable.rst
+   * - r09
+     - 4c4ea4b
+     - iqe_top
+     - sign-off, scan_en timed in shift
+     - +4,083 (scan_en)
+     - 0
+     - +60.0 (scan_en)
+     - 0
+     - 0
+     - 23,156
+     - 3,150 cells, 104,527 die
+     - r09_scan_enable.rst
+   * - r10
+     - fffcfc3
+     - iqe_top
+     - placement, balanced chains
+     - +82.4
+     - 0
+     - +11.4 (ideal clocks)
+     - \-
+     - \-
+     - \-
+     - \-
+     - r10_scan_chains.rst
+   * - r11
+     - trial
+     - iqe_top_revb
+     - sign-off timing, 16 um clusters
+     - +60.5 (+8.7 flat)
+     - 0
+     - +7.2 (+7.2 flat)
+     - 0
+     - \-
+     - \-
+     - \-
+     - r11_revision_b_clock.rst
+   * - r11
+     - 4c4ea4b
+     - iqe_top_revb
+     - GDS, bands and 20 um clusters
+     - +67.9 (+47.6 flat)
+     - 0
+     - +9.7 (+9.7 flat)
+     - 0
+     - 0
+     - 22,335
+     - 3,084 cells, 104,527 die
+     - r11_revision_b_clock.rst
+   * - r12
+     - be58c18
+     - both tops
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r12_handoff_views.rst
+   * - r13
+     - 77327c6
+     - all levels
+     - make signoff, clean clone, release 1.0
+     - +47.7, +22.8, +67.9
+     - 0
+     - +11.8, +8.7, +9.7
+     - 0
+     - 0
+     - \-
+     - \-
+     - r13_release_1_0.rst

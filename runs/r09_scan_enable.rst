@@ -51,7 +51,7 @@ iqe_top      hold, FF     +38.3         ``u_reset.channel_cross_dsp_n[2]/SE``
 flat         not timed
 ===========  ===========  ============  ==========================================
 
-After, in mode ``shift`` at 10 ns (revision A's top):
+After, in mode ``shift`` at 10 ns:
 
 ===========  ===========  ============  ==========================================
 Level        Check        Slack (ps)    Worst endpoint
@@ -62,9 +62,14 @@ iqe_top      setup, SS    +4,082.5      ``u_channel_6/scan_en``
 iqe_top      hold, FF     +60.0         ``u_pn_gen.u_lfsr_6.state[19]/SE``
 flat         setup, SS    +4,108.8      ``u_channel_6/u_filter.high_pp[1][1][0][7]/SE``
 flat         hold, FF     +49.0         ``u_pn_gen.u_lfsr_6.state[19]/SE``
+revision B   setup, SS    +4,577.5      ``u_channel_1/scan_en``
+revision B   hold, FF     +64.8         ``u_out_pipe_3.stage1_data[23]/SE``
+B, flat      setup, SS    +4,605.5      ``u_channel_1/u_filter.high_pp[1][1][0][7]/SE``
+B, flat      hold, FF     +52.1         ``u_out_pipe_3.stage1_data[23]/SE``
 ===========  ===========  ============  ==========================================
 
-The partition's figures count from its 6.5 ns input delay, the top's and
-flat ones from the 4 ns at the top's pin. The partition's share of 3.5 ns is used to about 0.7 ns, so both shares
+The rows iqe_top and flat are revision A's. The partition's figures count
+from its 6.5 ns input delay, the tops' and flat ones from the 4 ns at the
+top's pin. The partition's share of 3.5 ns is used to about 0.7 ns, so both shares
 keep several nanoseconds in hand. Flat timing now writes the worst
 ``scan_en`` endpoints of each corner into ``shift_CORNER_scan_en.rpt``.
