@@ -186,7 +186,7 @@ sign-off runs named are recorded in runs/.
      - The limits carry a goal on ``die_area_um2`` for both levels (7,750
        um2 for the partition, 104,600 um2 for the top's bounding box, which
        both revisions share).
-     - Every whole sign-off (r12).
+     - Every whole sign-off (r13).
    * - C2
      - Both sign-off modes held ``scan_en`` by case analysis, so its
        distribution from the north-edge pin to about 24,000 scan muxes in
