@@ -267,5 +267,6 @@ ci:
 	$(PYTHON) scripts/count_vt.py $(CHANNEL)/place/place.def
 
 clean:
-	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB)
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco
 -include scripts/handoff.mk
+-include eco/eco.mk
