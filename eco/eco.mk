@@ -101,3 +101,79 @@ $(eval $(call synthesis_rule,iqe_top,$(ECO_TOP),$(ECO_TOP_RTL),$(SDC_iqe_top),iq
 $(ECO_TOP)/synth/stamp: $(ECO_SOURCE)/stamp $(ECO_CHANNEL)/abstract/stamp
 
 eco-top-synth: $(ECO_TOP)/synth/stamp
+
+# ---- sign-off of release 1.1 and our own checks on it
+
+ECO_CHECKS = $(CHECKS)/eco
+ECO_RUNS = $(SIGNOFF_RUNS)
+ECO_CHANNEL_FINAL = $(ECO_RUNS)/iqe_channel_eco/layout/final.v
+ECO_RESULT_PINS := u_channel_*/u_rotator.result*/D
+
+# $(call eco_top_checks,TOP): scan shift through every chain with the changed partition linked in,
+# the reset check on the routed netlists and flat timing, for one revision of the top
+eco_top_checks = status=0; \
+	$(PYTHON) scripts/scan_shift.py --level iqe_top --netlist $(ECO_RUNS)/$(1)_eco/layout/final.v \
+	  --chains $(BUILD)/$(1)/scan/chains.json --block iqe_channel --block-netlist $(ECO_CHANNEL_FINAL) \
+	  $(CHECK_CELLS) --out $(ECO_CHECKS)/scan/$(1) --simulator '$(GATE_SIMULATION)' || status=1; \
+	$(PYTHON) scripts/reset_check.py --name layout_$(1) --top-netlist $(ECO_RUNS)/$(1)_eco/layout/final.v \
+	  --block-netlist $(ECO_CHANNEL_FINAL) $(CHECK_CELLS) --out $(ECO_CHECKS)/reset --simulator '$(GATE_SIMULATION)' || status=1; \
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(ECO_RUNS)/$(1)_eco/layout/final.v --block-netlist $(ECO_CHANNEL_FINAL) \
+	  --top-parasitics $(ECO_RUNS)/$(1)_eco/parasitics --block-parasitics $(ECO_RUNS)/iqe_channel_eco/parasitics \
+	  --corners SS FF --modes func shift --timer '$(FLAT_TIMER)' --endpoints '$(ECO_RESULT_PINS)' \
+	  --out $(ECO_CHECKS)/flat_timing_$(1) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(1)/place/place.def --settings flow/iqe_top.tcl \
+	  --level iqe_top --floorplan $(BUILD)/$(1)/floorplan/floorplan.json --chains $(BUILD)/$(1)/scan/chains.json \
+	  --block-chains $(CHECK_CHANNEL_CHAINS) --lef $(ECO_CHANNEL)/abstract/iqe_channel.lef \
+	  --strip $(if $(filter iqe_top_revb,$(1)),6,26) || status=1; \
+	[ $$status = 0 ]
+
+# Our own checks on release 1.1, as a shell list that adds each failing part to $$failed. The last
+# two parts hold each top's finished layout to the file that its release 1.0 run judged, in place of
+# [frozen], which the command refuses to judge on a layout identical to its start.
+eco_own_checks = \
+	$(PYTHON) scripts/scan_shift.py --level iqe_channel --netlist $(ECO_CHANNEL_FINAL) --chains $(CHECK_CHANNEL_CHAINS) \
+	  $(CHECK_CELLS) --out $(ECO_CHECKS)/scan/iqe_channel --simulator '$(GATE_SIMULATION)' || failed="$$failed check-scan-partition"; \
+	$(PYTHON) scripts/reset_check.py --name rtl --rtl --rtl-dir $(ECO_SOURCE)/rtl --out $(ECO_CHECKS)/reset \
+	  --simulator '$(GATE_SIMULATION)' || failed="$$failed check-reset-rtl"; \
+	$(PYTHON) scripts/reset_check.py --name synth --top-netlist $(ECO_TOP)/synth/synth.v --block-netlist $(ECO_CHANNEL)/synth/synth.v \
+	  $(CHECK_CELLS) --out $(ECO_CHECKS)/reset --simulator '$(GATE_SIMULATION)' || failed="$$failed check-reset-synth"; \
+	{ $(call eco_top_checks,iqe_top); } || failed="$$failed checks-top"; \
+	{ $(call eco_top_checks,iqe_top_revb); } || failed="$$failed checks-top-revb"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_CHANNEL)/finish/finish.def --level iqe_channel --settings flow/iqe_channel.tcl \
+	  --floorplan $(CHANNEL)/floorplan/floorplan.json --chains $(CHECK_CHANNEL_CHAINS) || failed="$$failed floorplan-partition"; \
+	$(PYTHON) scripts/pin_diff.py $(TOP)/finish/finish.def $(TOP_REVB)/finish/finish.def || failed="$$failed pin-diff"; \
+	$(PYTHON) scripts/pin_diff.py --folder $(ECO_CHANNEL) --reports $(ECO_RUNS)/iqe_top_eco/report.json \
+	  $(ECO_RUNS)/iqe_top_revb_eco/report.json $(ECO_RUNS)/iqe_channel_eco/report.json || failed="$$failed partition-identity"; \
+	$(PYTHON) scripts/pin_diff.py --folder $(TOP)/finish --reports $(SIGNOFF_RUNS)/iqe_top/report.json \
+	  $(ECO_RUNS)/iqe_top_eco/report.json || failed="$$failed top-unchanged"; \
+	$(PYTHON) scripts/pin_diff.py --folder $(TOP_REVB)/finish --reports $(SIGNOFF_RUNS)/iqe_top_revb/report.json \
+	  $(ECO_RUNS)/iqe_top_revb_eco/report.json || failed="$$failed top-revb-unchanged"
+
+.PHONY: signoff-1.1 checks-1.1 signoff
+
+# own checks alone, on the sign-off runs that stand
+checks-1.1:
+	@mkdir -p $(ECO_CHECKS); failed=""; \
+	$(eco_own_checks); \
+	if [ -n "$$failed" ]; then echo "checks-1.1: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-1.1: PASS"
+
+# The partition's run comes first, since the tops' runs read its verdict. Every step runs, and only
+# SIGNOFF PASS counts for a level.
+signoff-1.1: eco-gds eco-abstract eco-top-gds eco-top-synth
+	@mkdir -p $(ECO_CHECKS); failed=""; \
+	for level in iqe_channel_eco iqe_top_eco iqe_top_revb_eco; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(ECO_RUNS)/$$level 2>&1 | tee $(ECO_CHECKS)/signoff_$$level.log; \
+	  tail -n 1 $(ECO_CHECKS)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	$(eco_own_checks); \
+	if [ -n "$$failed" ]; then echo "signoff-1.1: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-1.1: PASS, every level of release 1.1 and every own check"
+
+# both releases, each to the end whatever the other gave
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
+	echo "signoff: PASS, releases 1.0 and 1.1"

@@ -55,7 +55,7 @@ top_floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1)/place/plac
 	  --level iqe_top --floorplan $(1)/floorplan/floorplan.json --chains $(1)/scan/chains.json \
 	  --block-chains $(CHECK_CHANNEL_CHAINS) --lef $(CHANNEL)/abstract/iqe_channel.lef --strip $(2)
 
-.PHONY: check-scan check-reset check-flat-timing check-revb signoff
+.PHONY: check-scan check-reset check-flat-timing check-revb signoff-1.0
 
 check-scan:
 	@$(call scan_check,$(CHECK_CHANNEL_NETLIST),$(CHECK_TOP_NETLIST))
@@ -77,7 +77,7 @@ check-revb:
 # Every level to GDS, then one sign-off after the other, since the tops' runs read the partition's
 # verdict, then our own checks on the layouts just judged and the pin diff of the two revisions.
 # Every step runs, and only SIGNOFF PASS counts for a level.
-signoff: channel-gds top-gds top-revb-gds
+signoff-1.0: channel-gds top-gds top-revb-gds
 	@mkdir -p $(CHECKS); failed=""; \
 	for level in iqe_channel iqe_top iqe_top_revb; do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level 2>&1 | tee $(CHECKS)/signoff_$$level.log; \

@@ -28,6 +28,7 @@ def parse_arguments():
     parser.add_argument("--timer", default=os.environ.get("FLAT_TIMER"), help="command with {script}, as tools/tools.mk gives it")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
+    parser.add_argument("--endpoints", default="", help="pin pattern whose worst slack is reported on its own")
     parser.add_argument("--dry-run", action="store_true",
                         help="ideal clocks, parasitics only where their folders exist; never a sign-off result")
     return parser.parse_args()
@@ -56,6 +57,7 @@ def main():
                 "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_SDC": sdc, "PLATFORM": platform,
                 "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_BLOCK_NETLIST": args.block_netlist,
                 "FLAT_REPORT_DIR": args.out, "FLAT_DRY_RUN": "1" if args.dry_run else "0",
+                "FLAT_ENDPOINTS": args.endpoints,
             }
             if not args.dry_run or os.path.isdir(args.top_parasitics):
                 for key, folder in (("FLAT_TOP_SPEF", args.top_parasitics), ("FLAT_BLOCK_SPEF", args.block_parasitics)):

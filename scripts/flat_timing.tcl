@@ -178,6 +178,24 @@ if {$mode eq "shift"} {
   report_checks -from [get_ports scan_en] -path_delay min -group_path_count 3 -format end >> ${prefix}_scan_en.rpt
 }
 
+# endpoints named on the command line, such as the registers that a change touched
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  set endpoints [get_pins $::env(FLAT_ENDPOINTS)]
+  if {![llength $endpoints]} { stop "FLAT_ENDPOINTS matches no pin: $::env(FLAT_ENDPOINTS)" }
+  set file [open ${prefix}_endpoints.rpt w]
+  foreach side {max min} {
+    with_output_to_variable text { report_checks -to $endpoints -path_delay $side -group_path_count [llength $endpoints] -format end }
+    set slacks [lmap {match slack} [regexp -all -inline {(-?[\d.]+) \((?:MET|VIOLATED)\)} $text] { set slack }]
+    if {![llength $slacks]} { stop "no $side path ends at FLAT_ENDPOINTS" }
+    puts $file [format "endpoints %s %s %s: worst %.1f ps over %d pins" $mode $corner $side [tcl::mathfunc::min {*}$slacks] [llength $slacks]]
+  }
+  close $file
+  with_output_to_variable text { report_checks -to $endpoints -path_delay max -digits 1 }
+  set file [open ${prefix}_endpoints.rpt a]
+  puts $file $text
+  close $file
+}
+
 proc worst_slack {side} {
   with_output_to_variable text { report_worst_slack -$side -digits 3 }
   if {![regexp {worst slack(?: max| min)?\s+(-?[0-9.]+|INF|-INF)} $text -> value]} { stop "cannot read the worst $side slack from: $text" }

@@ -224,22 +224,23 @@ def compare_inputs(folder, reports):
     for line in failures:
         print(f"  DIFF {line}")
     if failures:
-        print(f"pin_diff: FAIL: the reports did not read the same partition files")
+        print(f"pin_diff: FAIL: the reports did not read the same files under {folder}")
         return 1
-    print(f"pin_diff: PASS: {len({p for mine in listed.values() for p in mine})} partition files are byte-identical in every report and on disk")
+    print(f"pin_diff: PASS: {len({p for mine in listed.values() for p in mine})} files under {folder} are byte-identical in every report and on disk")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("defs", nargs="*", help="finished DEF of revision A, then of revision B")
-    parser.add_argument("--partition", help="build folder of the partition, for --reports")
+    parser.add_argument("--partition", "--folder", dest="partition",
+                        help="build folder whose files the --reports must share, such as the partition's")
     parser.add_argument("--reports", nargs="+", default=[], help="sign-off reports (report.json) whose inputs are compared")
     args = parser.parse_args()
     try:
         if args.partition or args.reports:
             if not args.partition or len(args.reports) < 2 or args.defs:
-                parser.error("--partition takes two or more --reports and no DEF")
+                parser.error("--folder takes two or more --reports and no DEF")
             return compare_inputs(args.partition, args.reports)
         if len(args.defs) != 2:
             parser.error("give two DEFs")

@@ -141,6 +141,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True, help="name of the run, such as rtl, synth or final")
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL")
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the RTL, for a patched copy")
     parser.add_argument("--top-netlist", help="netlist of iqe_top")
     parser.add_argument("--block-netlist", help="netlist of iqe_channel")
     parser.add_argument("--liberty", nargs="*", default=None, help="Liberty files for the cell models")
@@ -153,9 +154,9 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def rtl_sources():
+def rtl_sources(folder):
     try:
-        listed = subprocess.run([sys.executable, os.path.join("scripts", "rtl_files.py"), "iqe_top"],
+        listed = subprocess.run([sys.executable, os.path.join("scripts", "rtl_files.py"), "iqe_top", "--rtl", folder],
                                 capture_output=True, text=True, timeout=60)
     except subprocess.TimeoutExpired:
         raise CheckError("scripts/rtl_files.py did not answer")
@@ -191,7 +192,7 @@ def main():
     args = parse_arguments()
     folder = os.path.join(args.out, args.name)
     os.makedirs(folder, exist_ok=True)
-    sources = rtl_sources() if args.rtl else netlist_sources(args, folder)
+    sources = rtl_sources(args.rtl_dir) if args.rtl else netlist_sources(args, folder)
     for path in sources:
         if not os.path.isfile(path):
             raise CheckError(f"source {path} not found")
