@@ -164,7 +164,8 @@ signoff-1.1: eco-gds eco-abstract eco-top-gds eco-top-synth
 	@mkdir -p $(ECO_CHECKS); failed=""; \
 	for level in iqe_channel_eco iqe_top_eco iqe_top_revb_eco; do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(ECO_RUNS)/$$level 2>&1 | tee $(ECO_CHECKS)/signoff_$$level.log; \
-	  tail -n 1 $(ECO_CHECKS)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	  verdict=$$(tail -n 1 $(ECO_CHECKS)/signoff_$$level.log | cut -d' ' -f1,2); \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed $$level($${verdict#SIGNOFF })"; \
 	done; \
 	$(eco_own_checks); \
 	if [ -n "$$failed" ]; then echo "signoff-1.1: FAIL:$$failed"; exit 1; fi; \
@@ -177,3 +178,46 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
 	echo "signoff: PASS, releases 1.0 and 1.1"
+
+# ---- hand-off of release 1.1
+
+# $(call eco_top_views_rule,FOLDER,RELEASE_1_0_FOLDER,DESIGN): the top's Liberty over the changed
+# partition, and its LEF, which is release 1.0's since the top's layout is unchanged
+define eco_top_views_rule
+$(1)/abstract/stamp: $(2)/finish/stamp $(2)/abstract/stamp $(ECO_CHANNEL)/abstract/stamp FORCE
+	@mkdir -p $$(@D)
+	@DESIGN=$(3) STAGE=abstract BUILD_DIR=$(1) FLOW_SDC=$(SDC_iqe_top) START_DB=$(2)/finish/finish.odb \
+	 START_SPEF=$(2)/finish/iqe_top.spef BLOCK_VIEWS=$(ECO_CHANNEL)/abstract \
+	 $$(STAMP) $$@ --name $(3)-views-1.1 \
+	   --in eco/top_views.tcl $(sort flow/iqe_top.tcl flow/$(3).tcl) $$(FLOW_COMMON) $$(call constraint_files,iqe_top) \
+	   $(2)/finish/finish.odb $(2)/finish/iqe_top.spef $(2)/abstract/iqe_top.lef $(ECO_CHANNEL_VIEWS) \
+	   --out $(1)/abstract/iqe_top.lef $(foreach corner,ss tt ff,$(1)/abstract/iqe_top_$(corner).lib) \
+	   -- sh -c 'for corner in SS TT FF; do CORNER=$$$$corner; export CORNER; \
+	     $$(call layout,eco/top_views.tcl,$$(@D)/views_$$$$corner.log) || exit 1; done && \
+	     cp $(2)/abstract/iqe_top.lef $$(@D)/iqe_top.lef'
+endef
+
+$(eval $(call eco_top_views_rule,$(ECO_TOP),$(TOP),iqe_top))
+$(eval $(call eco_top_views_rule,$(ECO_TOP_REVB),$(TOP_REVB),iqe_top_revb))
+
+$(eval $(call resolved_sdc_rule,$(ECO_CHANNEL),iqe_channel,$(HANDOFF_RUNS)/iqe_channel_eco,))
+$(eval $(call resolved_sdc_rule,$(ECO_TOP),iqe_top,$(HANDOFF_RUNS)/iqe_top_eco,$(ECO_CHANNEL)/abstract/iqe_channel_{corner}.lib))
+$(eval $(call resolved_sdc_rule,$(ECO_TOP_REVB),iqe_top,$(HANDOFF_RUNS)/iqe_top_revb_eco,$(ECO_CHANNEL)/abstract/iqe_channel_{corner}.lib))
+
+.PHONY: handoff-1.1 handoff
+
+handoff-1.1: $(ECO_TOP)/abstract/stamp $(ECO_TOP_REVB)/abstract/stamp $(ECO_CHANNEL)/sdc/stamp $(ECO_TOP)/sdc/stamp $(ECO_TOP_REVB)/sdc/stamp
+	@status=0; \
+	$(PYTHON) scripts/check_lef_access.py $(ECO_CHANNEL)/abstract/iqe_channel.lef --macro iqe_channel --tech $(TECH_LEF) || status=1; \
+	for top in iqe_top iqe_top_revb; do \
+	  $(PYTHON) scripts/check_lef_access.py $(ECO)/$$top/abstract/iqe_top.lef --macro iqe_top \
+	    --def $(BUILD)/$$top/finish/finish.def --tech $(TECH_LEF) || status=1; \
+	done; \
+	[ $$status = 0 ]
+	$(PYTHON) scripts/handoff.py --release 1.1 --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF) --revision A B
+	@for revision in A B; do \
+	  (cd $(HANDOFF)/1.1/$$revision && grep -v '^#' MANIFEST | sha256sum -c --quiet) \
+	    && echo "handoff 1.1 $$revision: every file matches MANIFEST" || exit 1; \
+	done
+
+handoff: handoff-1.0 handoff-1.1

@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 # Revision B takes part once its top is finished.
 HANDOFF_REVB := $(if $(wildcard $(TOP_REVB)/finish/finish.odb),yes)
 
-.PHONY: top-abstract top-revb-abstract handoff handoff-lef handoff-sdc
+.PHONY: top-abstract top-revb-abstract handoff-1.0 handoff-lef handoff-sdc
 
 # Abstract of a finished top: $(1) folder, $(2) design name of its layout settings. The views keep
 # the top's name in both revisions, and are written one corner to a session as the partition's.
@@ -79,11 +79,11 @@ handoff-sdc: $(CHANNEL)/sdc/stamp $(TOP)/sdc/stamp $(if $(HANDOFF_REVB),$(TOP_RE
 # The folder takes revision B once its top is finished. The script copies only, and refuses a
 # revision whose files differ from those that its sign-off runs judged; each folder is then read
 # back against its manifest.
-handoff: top-abstract $(if $(HANDOFF_REVB),top-revb-abstract) handoff-lef handoff-sdc
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF)
+handoff-1.0: top-abstract $(if $(HANDOFF_REVB),top-revb-abstract) handoff-lef handoff-sdc
+	$(PYTHON) scripts/handoff.py --release 1.0 --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF)
 	@for revision in A $(if $(HANDOFF_REVB),B); do \
-	  (cd $(HANDOFF)/$$revision && grep -v '^#' MANIFEST | sha256sum -c --quiet) \
-	    && echo "handoff $$revision: every file matches MANIFEST" || exit 1; \
+	  (cd $(HANDOFF)/1.0/$$revision && grep -v '^#' MANIFEST | sha256sum -c --quiet) \
+	    && echo "handoff 1.0 $$revision: every file matches MANIFEST" || exit 1; \
 	done
 
 .DEFAULT_GOAL := $(handoff_default_goal)

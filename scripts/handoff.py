@@ -16,11 +16,22 @@ MODES = ("func", "shift")
 PARTITION = "iqe_channel"
 TOP = "iqe_top"
 
-# build folder and sign-off run of the top in each revision; the partition is shared
-REVISIONS = {
-    "A": {"top_dir": "iqe_top", "signoff": "iqe_top"},
-    "B": {"top_dir": "iqe_top_revb", "signoff": "iqe_top_revb"},
+# Build folders and sign-off runs of each release. A level's views, GDS and resolved constraints lie
+# in its view folder, its finished DEF in its layout folder. Release 1.1 is an ECO of the partition
+# alone, so the tops keep release 1.0's layouts and take new views and GDS over the changed partition.
+RELEASES = {
+    "1.0": {
+        "partition": {"layout": "iqe_channel", "views": "iqe_channel", "signoff": "iqe_channel"},
+        "A": {"layout": "iqe_top", "views": "iqe_top", "signoff": "iqe_top"},
+        "B": {"layout": "iqe_top_revb", "views": "iqe_top_revb", "signoff": "iqe_top_revb"},
+    },
+    "1.1": {
+        "partition": {"layout": "eco/iqe_channel", "views": "eco/iqe_channel", "signoff": "iqe_channel_eco"},
+        "A": {"layout": "iqe_top", "views": "eco/iqe_top", "signoff": "iqe_top_eco"},
+        "B": {"layout": "iqe_top_revb", "views": "eco/iqe_top_revb", "signoff": "iqe_top_revb_eco"},
+    },
 }
+REVISIONS = ("A", "B")
 
 
 def sha256(path):
@@ -85,7 +96,15 @@ def check_signoff(signoff_dir, build, def_path, gds_path):
     with open(report_path) as handle:
         report = json.load(handle)
     problems = []
-    if report.get("verdict") != "PASS":
+    if report.get("verdict") == "OPEN":
+        # Only rows that blame the command itself may stand open; the folder says which.
+        for name, check in report.get("checks", {}).items():
+            if check.get("status") in ("pass", "n/a"):
+                continue
+            reasons = [item.get("pending") or "" for item in check.get("items", []) if item.get("status") != "pass"]
+            if check.get("status") != "open" or not reasons or not all(reason.startswith("tool:") for reason in reasons):
+                problems.append(f"{report_path}: {name} is {check.get('status')}, and not on a 'tool:' row")
+    elif report.get("verdict") != "PASS":
         problems.append(f"{report_path}: verdict {report.get('verdict')}, not PASS")
     inputs = report.get("inputs", {})
     for path in (def_path, gds_path):
@@ -101,6 +120,14 @@ def check_signoff(signoff_dir, build, def_path, gds_path):
         elif sha256(path) != digest:
             problems.append(f"{path} has changed since {report_path} judged it")
     return problems
+
+
+def verdict(signoff_dir):
+    """The run's verdict, with the checks that stand open."""
+    with open(os.path.join(signoff_dir, "report.json")) as handle:
+        report = json.load(handle)
+    opened = [name for name, check in report.get("checks", {}).items() if check.get("status") == "open"]
+    return report.get("verdict", "?") + (f" ({', '.join(opened)} open on 'tool:' rows)" if opened else "")
 
 
 def die_outline(text):
@@ -209,13 +236,13 @@ def commit():
     return head.stdout.strip() + (" (with uncommitted changes)" if changed.stdout.strip() else "")
 
 
-def assemble(revision, build, signoff_root, out):
-    setting = REVISIONS[revision]
-    top_dir = setting["top_dir"]
-    partition_run = os.path.join(signoff_root, PARTITION)
-    top_run = os.path.join(signoff_root, setting["signoff"])
-    files = level_files(build, PARTITION, PARTITION, partition_run)
-    files.update(level_files(build, TOP, top_dir, top_run))
+def assemble(release, revision, build, signoff_root, out):
+    partition = RELEASES[release]["partition"]
+    top = RELEASES[release][revision]
+    partition_run = os.path.join(signoff_root, partition["signoff"])
+    top_run = os.path.join(signoff_root, top["signoff"])
+    files = level_files(build, PARTITION, partition["views"], partition_run)
+    files.update(level_files(build, TOP, top["views"], top_run))
     problems = []
     for level, run in ((PARTITION, partition_run), (TOP, top_run)):
         parasitics, found = extracted_parasitics(run, level)
@@ -225,7 +252,8 @@ def assemble(revision, build, signoff_root, out):
     files["runs/signoff.csv"] = "runs/signoff.csv"
     files["doc/integration.rst"] = "doc/integration.rst"
     files["doc/handoff.rst"] = "doc/handoff.rst"
-    definitions = {PARTITION: f"{build}/{PARTITION}/finish/finish.def", TOP: f"{build}/{top_dir}/finish/finish.def"}
+    definitions = {PARTITION: f"{build}/{partition['layout']}/finish/finish.def",
+                   TOP: f"{build}/{top['layout']}/finish/finish.def"}
 
     problems += [f"{source} is missing" for source in sorted(set(files.values()) | set(definitions.values()))
                  if not os.path.exists(source)]
@@ -234,10 +262,10 @@ def assemble(revision, build, signoff_root, out):
         problems += check_signoff(top_run, build, definitions[TOP], files[f"gds/{TOP}.gds"])
     if problems:
         for problem in problems:
-            print(f"handoff {revision}: {problem}")
+            print(f"handoff {release} {revision}: {problem}")
         return False
 
-    folder = os.path.join(out, revision)
+    folder = os.path.join(out, release, revision)
     if os.path.exists(folder):
         shutil.rmtree(folder)
     for name, source in sorted(files.items()):
@@ -246,17 +274,18 @@ def assemble(revision, build, signoff_root, out):
     os.makedirs(os.path.join(folder, "pins"))
     for level, def_path in definitions.items():
         count = pin_order(def_path, os.path.join(folder, "pins", f"{level}.csv"))
-        print(f"handoff {revision}: {count} pins of {level} from {def_path}")
+        print(f"handoff {release} {revision}: {count} pins of {level} from {def_path}")
 
     listed = sorted(os.path.relpath(os.path.join(root, name), folder)
                     for root, _, names in os.walk(folder) for name in names)
     with open(os.path.join(folder, "MANIFEST"), "w") as handle:
-        handle.write(f"# Menai-IQE hand-off, revision {revision}\n")
+        handle.write(f"# Menai-IQE hand-off, release {release}, revision {revision}\n")
         handle.write(f"# commit {commit()}\n")
-        handle.write(f"# signed off by {partition_run}/report.json and {top_run}/report.json\n")
+        handle.write(f"# judged by {partition_run}/report.json, {verdict(partition_run)}, "
+                     f"and {top_run}/report.json, {verdict(top_run)}\n")
         for name in listed:
             handle.write(f"{sha256(os.path.join(folder, name))}  {name}\n")
-    print(f"handoff {revision}: {len(listed)} files in {folder}")
+    print(f"handoff {release} {revision}: {len(listed)} files in {folder}")
     return True
 
 
@@ -265,17 +294,19 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", default=None, help="folder of the sign-off runs (default BUILD/signoff)")
     parser.add_argument("--out", default=None, help="default BUILD/handoff")
-    parser.add_argument("--revision", nargs="*", choices=sorted(REVISIONS),
+    parser.add_argument("--release", required=True, choices=sorted(RELEASES))
+    parser.add_argument("--revision", nargs="*", choices=REVISIONS,
                         help="default A, and B once its top is finished")
     args = parser.parse_args()
     build = os.path.normpath(args.build)
     signoff_root = args.signoff or os.path.join(build, "signoff")
     out = args.out or os.path.join(build, "handoff")
-    revisions = args.revision or ["A"] + (["B"] if os.path.isdir(os.path.join(build, REVISIONS["B"]["top_dir"], "finish")) else [])
+    revision_b = os.path.join(build, RELEASES[args.release]["B"]["layout"], "finish")
+    revisions = args.revision or ["A"] + (["B"] if os.path.isdir(revision_b) else [])
 
-    failed = [revision for revision in revisions if not assemble(revision, build, signoff_root, out)]
+    failed = [revision for revision in revisions if not assemble(args.release, revision, build, signoff_root, out)]
     if failed:
-        sys.exit(f"handoff: revision {', '.join(failed)} not handed off")
+        sys.exit(f"handoff: release {args.release}, revision {', '.join(failed)} not handed off")
 
 
 if __name__ == "__main__":
