@@ -265,6 +265,8 @@ ci:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHANNEL)/place/place.def --level iqe_channel \
 	  --settings flow/iqe_channel.tcl --floorplan $(CHANNEL)/floorplan/floorplan.json --chains $(CHANNEL)/scan/chains.json
 	$(PYTHON) scripts/count_vt.py $(CHANNEL)/place/place.def
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/iqe_channel_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_eco
 
 clean:
 	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco
