@@ -221,3 +221,11 @@ handoff-1.1: $(ECO_TOP)/abstract/stamp $(ECO_TOP_REVB)/abstract/stamp $(ECO_CHAN
 	done
 
 handoff: handoff-1.0 handoff-1.1
+
+# picture of the changed rows, the new cells highlighted
+.PHONY: eco-picture
+eco-picture: $(ECO_CHANNEL)/finish/stamp
+	DEF=$(ECO_CHANNEL)/finish/finish.def IMAGE=$(ECO_CHANNEL)/finish/eco_area.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash eco/picture.tcl > $(ECO_CHANNEL)/finish/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_CHANNEL)/finish/picture.log; exit 1; }
+	@echo "wrote $(ECO_CHANNEL)/finish/eco_area.png"

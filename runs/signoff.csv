@@ -15,6 +15,22 @@ iqe_channel,setup_slack_ns,0.047729
 iqe_channel,synth_cells,15908
 iqe_channel,timed_endpoints,12728
 iqe_channel,wire_length_um,92298.5
+iqe_channel_eco,bench_cycles,4520
+iqe_channel_eco,bench_latency_cycles,18
+iqe_channel_eco,bench_throughput_gsps,16
+iqe_channel_eco,cell_area_um2,2710.03
+iqe_channel_eco,core_area_um2,7366.4
+iqe_channel_eco,die_area_um2,7742.68
+iqe_channel_eco,excepted_endpoints,612
+iqe_channel_eco,exceptions,13
+iqe_channel_eco,hold_slack_ns,0.011776
+iqe_channel_eco,max_delays_ns,1
+iqe_channel_eco,period_ns,1
+iqe_channel_eco,power_mw,23.7406
+iqe_channel_eco,setup_slack_ns,0.048242
+iqe_channel_eco,synth_cells,15928
+iqe_channel_eco,timed_endpoints,12728
+iqe_channel_eco,wire_length_um,92407.1
 iqe_top,bench_cycles,4520
 iqe_top,bench_latency_cycles,18
 iqe_top,bench_throughput_gsps,16
@@ -31,6 +47,22 @@ iqe_top,setup_slack_ns,0.022764
 iqe_top,synth_cells,12172
 iqe_top,timed_endpoints,23203
 iqe_top,wire_length_um,377536
+iqe_top_eco,bench_cycles,4520
+iqe_top_eco,bench_latency_cycles,18
+iqe_top_eco,bench_throughput_gsps,16
+iqe_top_eco,cell_area_um2,3150.05
+iqe_top_eco,core_area_um2,103039
+iqe_top_eco,die_area_um2,104527
+iqe_top_eco,excepted_endpoints,304
+iqe_top_eco,exceptions,13
+iqe_top_eco,hold_slack_ns,0.008653
+iqe_top_eco,max_delays_ns,1
+iqe_top_eco,period_ns,1
+iqe_top_eco,power_mw,206.42
+iqe_top_eco,setup_slack_ns,0.022764
+iqe_top_eco,synth_cells,12188
+iqe_top_eco,timed_endpoints,23203
+iqe_top_eco,wire_length_um,377536
 iqe_top_revb,bench_cycles,4520
 iqe_top_revb,bench_latency_cycles,18
 iqe_top_revb,bench_throughput_gsps,16
@@ -47,3 +79,19 @@ iqe_top_revb,setup_slack_ns,0.067856
 iqe_top_revb,synth_cells,12172
 iqe_top_revb,timed_endpoints,23203
 iqe_top_revb,wire_length_um,354565
+iqe_top_revb_eco,bench_cycles,4520
+iqe_top_revb_eco,bench_latency_cycles,18
+iqe_top_revb_eco,bench_throughput_gsps,16
+iqe_top_revb_eco,cell_area_um2,3084.11
+iqe_top_revb_eco,core_area_um2,103039
+iqe_top_revb_eco,die_area_um2,104527
+iqe_top_revb_eco,excepted_endpoints,304
+iqe_top_revb_eco,exceptions,13
+iqe_top_revb_eco,hold_slack_ns,0.009705
+iqe_top_revb_eco,max_delays_ns,1
+iqe_top_revb_eco,period_ns,1
+iqe_top_revb_eco,power_mw,206.178
+iqe_top_revb_eco,setup_slack_ns,0.067856
+iqe_top_revb_eco,synth_cells,12188
+iqe_top_revb_eco,timed_endpoints,23203
+iqe_top_revb_eco,wire_length_um,354565
