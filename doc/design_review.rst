@@ -7,10 +7,11 @@ showed, with its severity, the fix that is now in the specification, and the
 test or run that covers it. Rows D1 to D5 came from a second reading of the
 plan, after the specification was first written, D6 from the reference
 model, and D7 from reading the RTL. Rows C1 to C6 came from a reading of
-the closed layouts and their records after the RTL was frozen. The bench
-runs named here are the
-eleven runs of tb/iqe_tb.sv (see tb/README.rst); all of them pass, and the
-sign-off runs named are recorded in runs/.
+the closed layouts and their records after the RTL was frozen, and E1 is
+the first change after release 1.0 was handed over. The bench runs named
+here are the eleven runs of tb/iqe_tb.sv (see tb/README.rst), twelve in
+release 1.1; all of them pass, and the sign-off runs named are recorded in
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,18 @@ sign-off runs named are recorded in runs/.
        checked there against the original. The folder holds the one SPEF
        that the sign-off extracted, named for its corner.
      - ``make handoff`` (r12).
+   * - E1
+     - The rotator saturated its results to -2048 .. +2047, and the chip's
+       DAC lane negates Q for the inverted spectrum. An input pair of
+       (-2048, 171) at zero phase gives I = -2048 in release 1.0, and
+       (-171, -2048) gives Q = -2048, which the lane turns into -2048 again
+       instead of +2048. A lone -2048 does not show it, since the angle at
+       zero phase is (2047, 6) and the product rounds to -2047.
+     - serious
+     - Release 1.1 clamps every rotator result to -2047 .. +2047, as a
+       patch of the RTL and an ECO of 16 cells on the routed partition; the
+       tops keep their layouts.
+     - Bench ``floor`` (all four results to -2048 and far below), the
+       bench's check that no valid DAC word carries -2048, and the fault in
+       the partition's release 1.1 sign-off that puts the old floor back
+       (r14).

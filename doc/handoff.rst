@@ -1,24 +1,31 @@
 Hand-off folder
 ===============
 
-Chip integration receives one folder for each outline revision of the
-top, ``build/handoff/A`` and ``build/handoff/B``. Each holds the top and
-the partition as the sign-off judged them, so the chip can place the top
-as a hard block, time it and merge its GDS. The partition's files are the
-same in both folders, since both revisions hold the same partition.
+Chip integration receives one folder for each release and outline
+revision of the top, ``build/handoff/RELEASE/A`` and
+``build/handoff/RELEASE/B`` for releases 1.0 and 1.1. Each holds the top
+and the partition as the sign-off judged them, so the chip can place the
+top as a hard block, time it and merge its GDS. The partition's files are
+the same in both folders of a release, since both revisions hold the same
+partition. Release 1.1 is the one to build into a chip; what it changes
+is given at the end of this page.
 
-``make handoff`` writes the abstracts of the top (``make top-abstract``,
-and ``make top-revb-abstract`` once revision B is finished), checks that
-every pin of each abstract can be reached, writes the constraints of each
-mode and corner and checks them against the sign-off, and then runs
-``scripts/handoff.py``, which only copies. It writes revision B once
-``build/iqe_top_revb/finish`` exists. A revision is refused if a file is
-missing, if a level's sign-off run did not end in ``SIGNOFF PASS``, or if
-any built file that the run read (DEF, GDS, the partition's abstract) has
-changed since. The sign-off runs of revision A are ``build/signoff/iqe_channel``
-and ``build/signoff/iqe_top``, and that of revision B's top is
-``build/signoff/iqe_top_revb``. Each folder is finally read back against
-its manifest.
+``make handoff`` writes both releases (``make handoff-1.0`` and ``make
+handoff-1.1`` write one). For release 1.0 it writes the abstracts of the
+top (``make top-abstract``, and ``make top-revb-abstract`` once revision B
+is finished), checks that every pin of each abstract can be reached,
+writes the constraints of each mode and corner and checks them against
+the sign-off, and then runs ``scripts/handoff.py``, which only copies. It
+writes revision B once ``build/iqe_top_revb/finish`` exists. A revision is
+refused if a file is missing, if a level's sign-off run did not end in
+``SIGNOFF PASS`` (or in ``SIGNOFF OPEN`` with every open item on a row
+that blames the command itself, which the manifest's head then names), or
+if any built file that the run read (DEF, GDS, the partition's abstract)
+has changed since. The sign-off runs of revision A
+are ``build/signoff/iqe_channel`` and ``build/signoff/iqe_top``, and that
+of revision B's top is ``build/signoff/iqe_top_revb``; release 1.1's runs
+have the same names with ``_eco``. Each folder is finally read back
+against its manifest.
 
 Contents
 --------
@@ -46,7 +53,14 @@ File                              Source                                 Content
 
 ``TOP`` is ``iqe_top`` for revision A and ``iqe_top_revb`` for revision B,
 and the top's ``build/LEVEL`` folder is ``build/TOP``. The cell is named
-``iqe_top`` in both.
+``iqe_top`` in both. In release 1.1 the partition's files come from
+``build/eco/iqe_channel`` and its run ``iqe_channel_eco``, and each top's
+GDS, Liberty and constraints from ``build/eco/TOP`` and its run
+``TOP_eco``. The top's LEF there is a copy of release 1.0's, and its
+netlist, DEF and pin table are release 1.0's, since its layout did not
+change. Its Liberty is written by ``eco/top_views.tcl``, which times the
+release 1.0 database over the changed partition's views in the same way
+as ``flow/abstract.tcl``.
 
 Abstracts
 ---------
@@ -180,4 +194,28 @@ Checking a folder
 ``make handoff`` reads each folder back against its manifest. The same
 check by hand::
 
-   cd build/handoff/A && grep -v '^#' MANIFEST | sha256sum -c
+   cd build/handoff/1.1/A && grep -v '^#' MANIFEST | sha256sum -c
+
+What release 1.1 changes
+------------------------
+
+Compared file by file with release 1.0's folder of the same revision:
+
+==========================================  ====================================================
+Files                                       Release 1.1
+==========================================  ====================================================
+``lef/*``, ``pins/*``                       the same bytes
+``netlist/iqe_top.v``, ``sdc/iqe_top_*``    the same bytes
+``spef/iqe_top_ss.spef``                    the same but for its date line
+``gds/*``                                   changed: the partition's 16 new cells and their wires
+``netlist/iqe_channel.v``                   changed, as above
+``spef/iqe_channel_ss.spef``                changed, as above
+``lib/*``                                   table entries move by 1.8 ps at most
+``sdc/iqe_channel_*``                       port delays move by 0.44 ps at most, with the
+                                            partition's reference register
+``runs/*``, ``doc/*``, ``MANIFEST``         the records and notes of the release
+==========================================  ====================================================
+
+The manifest's head names the sign-off runs and their verdicts. In release
+1.1 the tops' runs end in ``SIGNOFF OPEN``, whose only open item is the
+``[frozen]`` table on a 'tool:' row (r14).

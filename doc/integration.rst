@@ -135,3 +135,34 @@ hold until the edge. Inside, the top takes up to 2.5 ns to bring it to the
 partitions and each partition up to 3.5 ns. In release 1.0 the worst
 setup slack from the pin is +4.08 ns (revision A) and +4.58 ns (revision
 B) at SS, and the worst hold slack +60 ps and +65 ps at FF (r09, r13).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the rotator's floor from -2048 to -2047, so that no
+DAC output sample is -2048 and the DAC lane can negate Q in 12 bits. It is
+an ECO of the partition alone, and for the chip it is a drop-in
+replacement of release 1.0:
+
+==================================  ==========================================================
+Item                                Release 1.1 against release 1.0
+==================================  ==========================================================
+Outline, pins, pin order            unchanged at both levels (LEF and pin tables byte for byte)
+Top's netlist and layout            unchanged; the top's GDS changes only inside the partitions
+Top's resolved constraints          unchanged
+Partition's GDS, netlist, SPEF      changed: 16 cells added beside the rotator's result registers
+Liberty views                       table entries move by 1.8 ps at most (partition) and
+                                    1.6 ps at most (top), at the partition's south-edge outputs
+Partition's resolved port delays    0.44 ps at most
+Latency, throughput, ports          unchanged
+Setup and hold at the top           unchanged: +22.8 ps and +8.7 ps (A), +67.9 ps and +9.7 ps (B)
+==================================  ==========================================================
+
+The figures above this section are release 1.0's. Release 1.1's sign-offs
+and flat timing gave the same slacks, port skews and IR drops within 0.5 ps
+and 0.01% (r14). The whole design holds 139,560 cells in release 1.1: 16
+more in each partition, and 16 more in the top's resynthesized reference
+netlist, which the equivalence check holds to the unchanged top. The top's sign-offs of
+release 1.1 end in ``SIGNOFF OPEN`` on one item, the ``[frozen]`` table,
+which the sign-off command refuses to judge on a layout identical to its
+start; our own check that stands in for it passes (r14).

@@ -228,10 +228,24 @@ angle register after edge y, which holds ``pn_cos0``, ``pn_sin0``,
 
    ri = fi * c - fq * s
    rq = fi * s + fq * c
-   I  = sat(rnd(ri, 11), 12)
-   Q  = sat(rnd(rq, 11), 12)
+   I  = max(floor, sat(rnd(ri, 11), 12))
+   Q  = max(floor, sat(rnd(rq, 11), 12))
 
-The rotated pair is in P11 after edge y + 3.
+The rotated pair is in P11 after edge y + 3. The floor depends on the
+release:
+
+=======  =====  ====================
+Release  floor  Rotator output range
+=======  =====  ====================
+1.0      -2048  -2048 to +2047
+1.1      -2047  -2047 to +2047
+=======  =====  ====================
+
+From release 1.1 no output sample of a channel is -2048, so the chip's DAC
+lane can negate Q for the inverted spectrum in 12 bits. Note that the
+angle at zero phase is (2047, 6), not (2048, 0), so a lone input of -2048
+at zero phase already rounds to -2047 in release 1.0; it takes an input
+such as (-2048, 171) to reach -2048 there.
 
 Output
 ~~~~~~

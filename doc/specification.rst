@@ -26,7 +26,7 @@ Clocks                     ``clk_dsp`` 1.0 ns, ``clk_ring`` 10 ns, asynchronous
 Modes                      ``func``, ``shift`` (both clocks at 10 ns)
 Resets                     ``rst_dsp_n``, ``rst_ring_n``, active low, asynchronous at the top
 Filter size                ``iqe_pkg::TAPS``, taps per real FIR (2 or 3)
-Sign-off configurations    signoff/iqe_channel.toml, signoff/iqe_top.toml, signoff/iqe_top_revb.toml
+Sign-off configurations    signoff/iqe_channel.toml, signoff/iqe_top.toml, signoff/iqe_top_revb.toml (release 1.0); the same names with ``_eco`` (release 1.1)
 =========================  ==============================================
 
 Data path
@@ -232,3 +232,35 @@ sign-off mode ``shift`` runs both clocks at 10 ns, holds ``test_mode`` at 1
 by case analysis and leaves ``scan_en`` free. Both of its values are then
 timed against the shift clocks, the shift and capture paths as well as its
 own arrival at every scan mux and clock gate. ``func`` holds both at 0.
+
+Releases
+--------
+
+Release 1.0 is the design laid out from the frozen RTL. Release 1.1 makes
+one change, as an ECO of the released partition: the rotator's four results
+are clamped to -2047 to +2047 instead of -2048 to +2047 (interface
+specification, Rotator). The chip's DAC lane makes the inverted spectrum by
+negating Q, and -(-2048) does not fit in 12 bits, so in release 1.0 an
+output of -2048 on Q came out of the lane as -2048 again, a full-scale
+error of the wrong sign.
+
+=======================  =============================  =============================
+Item                     Release 1.0                    Release 1.1
+=======================  =============================  =============================
+RTL                      rtl/ (frozen)                  rtl/ with eco/rtl.patch
+Model, cases, bench      model/, tests/cases/, tb/      the same with eco/model.patch and eco/bench.patch
+Bench runs               11                             12 (``floor`` added)
+Partition layout         the flow of flow/              release 1.0's routed database and eco/layout.tcl
+Tops' layouts            the flow of flow/              release 1.0's, unchanged
+Cells in the partition   18,609                         18,625 (4 for each result)
+Latency, ports, pins     \-                             unchanged
+=======================  =============================  =============================
+
+The new bit 0 of each result is the old bit 0, or 1 where the old result is
+exactly -2048 (bit 11 set and bits 10 to 1 clear). Bit 0 is clear in that
+case, so setting it gives -2047 and nothing else moves. We built this by
+hand from four cells a result, beside the result registers, because the
+resynthesized RTL grows the result registers' fan-in cone from 64 to 120
+cells and the whole partition by 20. The equivalence check proves the
+changed layout against the resynthesized netlist, so the hand-made logic is
+held to the RTL.
