@@ -6,7 +6,8 @@ the slow corner (SS, 0.63 V, 100 C) with 5% derates and the flow's
 uncertainty; hold is at the fast corner once a clock tree exists. A dash is
 a figure that the stage reached does not have yet. The RTL is frozen at
 commit 9901c70; a later change to it needs a reason from a report, a review
-or a failing test, recorded here. Each row names the
+or a failing test, recorded here. Release 1.1 changes it only through
+eco/rtl.patch, for the failing case of design review row E1 (r14). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -241,3 +242,39 @@ work tree that was never committed, and its record says what it held.
      - \-
      - \-
      - r13_release_1_0.rst
+   * - r14
+     - e9849f3
+     - iqe_channel
+     - release 1.1: ECO on release 1.0's routed database, sign-off
+     - +48.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 18,625
+     - 2,710 cells, 7,743 die
+     - r14_release_1_1.rst
+   * - r14
+     - e9849f3
+     - both tops
+     - release 1.1: release 1.0's layouts over the changed partition, sign-off
+     - +22.8, +67.9
+     - 0
+     - +8.7, +9.7
+     - 0
+     - 0
+     - 23,156, 22,335
+     - \-
+     - r14_release_1_1.rst
+   * - r14
+     - b7ca35d
+     - all levels
+     - make signoff, clean clone, releases 1.0 and 1.1
+     - +48.2, +22.8, +67.9 (1.1)
+     - 0
+     - +11.8, +8.7, +9.7 (1.1)
+     - 0
+     - 0
+     - \-
+     - \-
+     - r14_release_1_1.rst
