@@ -181,7 +181,9 @@ B             shift   +704.1 ps        +9.7 ps          \-
 ============  ======  ===============  ===============  ==========================
 
 ``scan_en`` reaches every scan mux with +4.11 ns (A) and +4.61 ns (B) of
-setup slack at SS in flat timing.
+setup slack at SS in flat timing. The flat timing script's new report of the result
+registers (``--endpoints``) stops its session on a pattern that matches no
+pin, which was tried with a made-up register name.
 
 Worst paths
 -----------
