@@ -43,9 +43,9 @@ proc report_results {name} {
     puts $file [format "result registers %s %s: worst %.1f ps over %d endpoints (design %.1f ps)" \
       $side $scene [tcl::mathfunc::min {*}$slacks] [llength $slacks] $worst]
   }
+  close $file
   report_checks -path_delay max -corner slow -to $pins -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -corner fast -to $pins -fields {slew cap fanout} -digits 1 >> $report
-  close $file
   puts [exec head -n 2 $report]
 }
 
