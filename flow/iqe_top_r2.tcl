@@ -10,12 +10,32 @@ set design iqe_top
 # violations at the notch's inner corner (r18), so release 2.0 gives that spine 10 um.
 set spine_over_notch 10.0
 
+# The static drop check feeds each partition's current into the middle of each of its M5 supply
+# pins, and from there it runs along the 0.12 um strap to the nearest M6 crossing. With release
+# 1.x's M6 pairs every 2.7 um that last stretch alone gave about 7 of the 9.5 mV at u_channel_3,
+# 1.36% against 1.25% (r18). M6 pairs of half the width every 1.35 um halve the stretch for the
+# same share of M6 tracks.
+set grid_straps [list \
+  [list M5 $strap_width $strap_spacing $strap_pitch $strap_offset] \
+  [list M6 0.288 0.096 1.35 0.7] \
+  [list M7 0.544 0.096 5.4 2.0]]
+
 # Clock balance across the levels: buffers at the partitions' clock pins, chosen one at a time from
 # these cells, while they bring the partitions' registers nearer the top's own in mean arrival at
 # SS and FF. BUFx2 is left out: it brought 25 to 32 ps of slew to a pin, where the partition's
 # insertion figures hold for about 12.
 set balance_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set balance_max_buffers 4
+# On clk_ring a partition's pin can also give a tree buffer above it another size. In revision B
+# several partitions hang below one such buffer, and their long wires left them 10 to 15 ps late
+# at FF, which the buffer steps at the pins could not take back (r17, r19). The top's own clk_ring
+# registers are few enough to read their mean again for each try; clk_dsp's are not.
+set balance_feeder_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set balance_feeder_clocks {clk_ring}
+# Only the buffer next above the pin. Buffers further up also clock the top's own clk_ring
+# registers; with two of them resized, revision B's global route read -65.4 ps of setup before
+# repair, worst at a reset crossing into clk_dsp, and -20.6 ps after it, below the floor (r19).
+set balance_feeder_levels 1
 # A change is made only if it brings the worse corner this much nearer its aim, in ps. A late
 # partition's best move is often to lose its buffer for a smaller one, which can gain less than 1 ps
 # on the worse corner while it gains several on the other.

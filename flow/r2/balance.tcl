@@ -57,6 +57,25 @@ proc balance_buffer_at {inst clock} {
   return ""
 }
 
+# The tree's buffers above a pin, nearest first, up to the clock port: the balance buffer that
+# drives the pin, if any, is not one of them.
+proc tree_buffers_above {inst clock} {
+  set net [[$inst findITerm $clock] getNet]
+  set buffer [balance_buffer_at $inst $clock]
+  if {$buffer ne ""} { set net [[$buffer findITerm A] getNet] }
+  set buffers {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]] || [string match clkbal_* [$cell getName]]} break
+    lappend buffers $cell
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $buffers
+}
+
 # The net one buffer up the tree from a net, where the net's driver is a plain buffer of the
 # tree, so that a load may take the clock a stage earlier.
 proc net_above {net} {
@@ -82,9 +101,10 @@ proc remove_idle_buffer {net} {
 
 # One change at a pin: {add CELL PLACE} puts a buffer on the pin's net, at the pin, beside the
 # net's driver or at {x y}; {remove} takes out the balance buffer that drives the pin and
-# {resize CELL} gives it another cell; {move NET} moves the pin to another clock net. Returns the change that undoes it. A change that is kept
-# (final 1) is legalized at once and its buffer fixed in place, since a buffer that later
-# legalization moves away from its pin would change the pin's arrival after it was judged.
+# {resize CELL} gives it another cell; {move NET} moves the pin to another clock net; {feeder CELL
+# NAME} gives the tree buffer NAME above the pin another cell. Returns the change that undoes it. A change
+# that is kept (final 1) is legalized at once and its buffer fixed in place, since a buffer that
+# later legalization moves away from its pin would change the pin's arrival after it was judged.
 # Placement estimates are renewed only where the wires are not yet extracted.
 proc change_pin {inst clock change estimate final} {
   set iterm [$inst findITerm $clock]
@@ -136,6 +156,17 @@ proc change_pin {inst clock change estimate final} {
       $iterm disconnect
       $iterm connect $argument
     }
+    feeder {
+      set buffer [[ord::get_db_block] findInst $place]
+      set undo [list feeder [[$buffer getMaster] getName] $place]
+      set status [$buffer getPlacementStatus]
+      $buffer swapMaster [[ord::get_db] findMaster $argument]
+      if {$final} {
+        $buffer setPlacementStatus PLACED
+        detailed_placement
+        $buffer setPlacementStatus $status
+      }
+    }
   }
   if {$estimate} { estimate_parasitics -placement }
   return $undo
@@ -167,6 +198,7 @@ proc change_names {changes} {
   lmap change $changes {
     switch [lindex $change 0] {
       move { string cat "move up" }
+      feeder { string cat "[lindex $change 2] to [lindex $change 1]" }
       default { join [lrange $change 0 2] }
     }
   }
@@ -182,12 +214,39 @@ proc pin_report {inst clock} {
     [get_property [get_pins "[$inst getName]/$clock"] slew_max]
 }
 
+# the worst distance from the aims over some blocks' pins, 0 for none
+proc group_worst {insts clock top_means aims} {
+  set result 0.0
+  foreach inst $insts {
+    set result [expr {max($result, [worst [block_offsets $inst $clock $top_means] $aims])}]
+  }
+  return $result
+}
+
+# Whether a change's offsets are worth making. A new cell for a tree buffer above the pin also
+# moves the other pins below that buffer, and the level's own registers there, so the means are
+# read again, and the blocks balanced before must be left no further from their aims than this
+# block is left.
+proc worth {changes trial offsets aims inst clock means done done_worst} {
+  global balance_gain
+  if {[worst $trial $aims] >= [worst $offsets $aims] - $balance_gain} { return 0 }
+  if {[lindex $changes 0 0] ne "feeder"} { return 1 }
+  expr {[group_worst $done $clock $means $aims] <= max($done_worst, [worst $trial $aims]) + 0.05}
+}
+
+# offsets of a block after a change, and the level's means that they count from
+proc trial_offsets {changes inst clock top_means block_names} {
+  if {[lindex $changes 0 0] eq "feeder"} { set top_means [own_means $clock $block_names] }
+  list [block_offsets $inst $clock $top_means] $top_means
+}
+
 # Each round tries every change (a buffer added, taken out, resized or swapped for another, the pin
-# moved one stage up the tree, alone or with a new buffer), takes each back, then makes
+# moved one stage up the tree, alone or with a new buffer, and on some clocks another cell for a
+# tree buffer above the pin), takes each back, then makes
 # the one that brings the worse corner's offset nearest its aim ({slow fast}, in ps). It stops when
 # none brings it nearer by balance_gain. Returns the number of changes.
 proc balance_blocks {estimate aims} {
-  global blocks stage_dir balance_buffers balance_max_buffers balance_gain
+  global blocks stage_dir balance_buffers balance_max_buffers balance_gain balance_feeder_cells balance_feeder_clocks balance_feeder_levels
   read_block_insertion
   set block_insts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -203,6 +262,7 @@ proc balance_blocks {estimate aims} {
   foreach clock {clk_dsp clk_ring} {
     set top_means [own_means $clock $block_names]
     puts $report [format "%s: own registers %.1f ps (SS), %.1f ps (FF)" $clock {*}[dict values $top_means]]
+    set done {}
     foreach inst $block_insts {
       set offsets [block_offsets $inst $clock $top_means]
       set before $offsets
@@ -227,13 +287,24 @@ proc balance_blocks {estimate aims} {
             foreach cell $balance_buffers { lappend candidates [list [list move $above] [list add $cell pin]] }
           }
         }
+        if {$clock in $balance_feeder_clocks} {
+          foreach feeder [lrange [tree_buffers_above $inst $clock] 0 [expr {$balance_feeder_levels - 1}]] {
+            foreach cell $balance_feeder_cells {
+              if {$cell ne [[$feeder getMaster] getName]} {
+                lappend candidates [list [list feeder $cell [$feeder getName]]]
+              }
+            }
+          }
+        }
+        set done_worst [group_worst $done $clock $top_means $aims]
         set ranked {}
         foreach changes $candidates {
           set undo [apply_changes $inst $clock $changes $estimate 0]
-          set trial [block_offsets $inst $clock $top_means]
+          lassign [trial_offsets $changes $inst $clock $top_means $block_names] trial means
+          set good [worth $changes $trial $offsets $aims $inst $clock $means $done $done_worst]
           apply_changes $inst $clock $undo $estimate 0
           puts [format "balance: try %s %s %s: %.1f/%.1f ps" [$inst getName] $clock [change_names $changes] {*}$trial]
-          if {[worst $trial $aims] < [worst $offsets $aims] - $balance_gain} {
+          if {$good} {
             lappend ranked [list [worst $trial $aims] $changes]
           }
         }
@@ -245,9 +316,10 @@ proc balance_blocks {estimate aims} {
           set changes [lindex $entry 1]
           set left [[$inst findITerm $clock] getNet]
           set undo [apply_changes $inst $clock $changes $estimate 1]
-          set trial [block_offsets $inst $clock $top_means]
-          if {[worst $trial $aims] < [worst $offsets $aims] - $balance_gain} {
+          lassign [trial_offsets $changes $inst $clock $top_means $block_names] trial means
+          if {[worth $changes $trial $offsets $aims $inst $clock $means $done $done_worst]} {
             if {[lindex $changes 0 0] eq "move"} { remove_idle_buffer $left }
+            set top_means $means
             set kept $changes
             break
           }
@@ -262,6 +334,7 @@ proc balance_blocks {estimate aims} {
         {*}$before {*}$offsets [expr {[llength $made] ? [join $made {, }] : "no change"}] [pin_report $inst $clock]]
       puts $report $line
       puts "balance: $line"
+      lappend done $inst
     }
     set top_means [own_means $clock $block_names]
     foreach inst $block_insts {
