@@ -76,6 +76,18 @@ proc tree_buffers_above {inst clock} {
   return $buffers
 }
 
+# whether a buffer drives only blocks' pins and balance buffers, so that the level's own registers
+# keep their clock whatever cell it takes
+proc clocks_blocks_only {buffer} {
+  global blocks
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] getName] ni $blocks && ![string match clkbal_* [$load getName]]} { return 0 }
+  }
+  return 1
+}
+
 # The net one buffer up the tree from a net, where the net's driver is a plain buffer of the
 # tree, so that a load may take the clock a stage earlier.
 proc net_above {net} {
@@ -236,7 +248,10 @@ proc worth {changes trial offsets aims inst clock means done done_worst} {
 
 # offsets of a block after a change, and the level's means that they count from
 proc trial_offsets {changes inst clock top_means block_names} {
-  if {[lindex $changes 0 0] eq "feeder"} { set top_means [own_means $clock $block_names] }
+  global balance_feeder_clocks
+  if {[lindex $changes 0 0] eq "feeder" && $clock in $balance_feeder_clocks} {
+    set top_means [own_means $clock $block_names]
+  }
   list [block_offsets $inst $clock $top_means] $top_means
 }
 
@@ -245,7 +260,7 @@ proc trial_offsets {changes inst clock top_means block_names} {
 # tree buffer above the pin), takes each back, then makes
 # the one that brings the worse corner's offset nearest its aim ({slow fast}, in ps). It stops when
 # none brings it nearer by balance_gain. Returns the number of changes.
-proc balance_blocks {estimate aims} {
+proc balance_blocks {estimate aims {report_name balance.rpt} {sizes_only 0}} {
   global blocks stage_dir balance_buffers balance_max_buffers balance_gain balance_feeder_cells balance_feeder_clocks balance_feeder_levels
   read_block_insertion
   set block_insts {}
@@ -253,7 +268,7 @@ proc balance_blocks {estimate aims} {
     if {[[$inst getMaster] getName] in $blocks} { lappend block_insts $inst }
   }
   set block_names [lmap inst $block_insts { $inst getName }]
-  set report [open [file join $stage_dir balance.rpt] w]
+  set report [open [file join $stage_dir $report_name] w]
   puts $report [format "aims %.1f ps at SS, %.1f ps at FF" {*}$aims]
   set changed 0
   # A change at one pin can move the tree under the pins balanced before it, and the level's own
@@ -280,15 +295,20 @@ proc balance_blocks {estimate aims} {
         }
         # A move changes nets whose extracted parasitics the timer then lacks, and on extracted
         # wires it misjudged a partition by 12 ps (r17), so moves are tried on estimates alone.
-        if {$estimate} {
+        # The same holds, by up to 9 ps, for any buffer put in or taken out (r19): with
+        # sizes_only, only other cells for buffers that stand are tried.
+        if {$sizes_only} {
+          set candidates [lsearch -all -inline -index {0 0} $candidates resize]
+        }
+        if {$estimate && !$sizes_only} {
           set above [net_above [[$inst findITerm $clock] getNet]]
           if {$above ne ""} {
             lappend candidates [list [list move $above]]
             foreach cell $balance_buffers { lappend candidates [list [list move $above] [list add $cell pin]] }
           }
         }
-        if {$clock in $balance_feeder_clocks} {
-          foreach feeder [lrange [tree_buffers_above $inst $clock] 0 [expr {$balance_feeder_levels - 1}]] {
+        foreach feeder [lrange [tree_buffers_above $inst $clock] 0 [expr {$balance_feeder_levels - 1}]] {
+          if {$clock in $balance_feeder_clocks || [clocks_blocks_only $feeder]} {
             foreach cell $balance_feeder_cells {
               if {$cell ne [[$feeder getMaster] getName]} {
                 lappend candidates [list [list feeder $cell [$feeder getName]]]
@@ -339,6 +359,96 @@ proc balance_blocks {estimate aims} {
     set top_means [own_means $clock $block_names]
     foreach inst $block_insts {
       puts $report [format "%s %s: final offset %.1f/%.1f ps (SS/FF)" [$inst getName] $clock {*}[block_offsets $inst $clock $top_means]]
+    }
+  }
+  close $report
+  return $changed
+}
+
+# the clock port at the root of a tree buffer's branch, empty where there is none
+proc tree_root_port {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Leaf buffers of a clock's tree that clock only the level's own registers and gates
+proc own_leaf_buffers {clock} {
+  global blocks
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbal_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set own 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || $master in $blocks} { set own 0 }
+    }
+    if {$own && [tree_root_port $inst] eq $clock} { lappend leaves $inst }
+  }
+  return $leaves
+}
+
+proc all_blocks_worst {block_insts clock means aims} {
+  group_worst $block_insts $clock $means $aims
+}
+
+# Where the partitions of a clock cannot all come near the level's own registers one by one, the
+# own registers move instead: each round gives one of their leaf buffers another cell, the one
+# that brings the worst block nearest its aim, with the mean of the own registers read again.
+proc balance_own_registers {aims {report_name balance.rpt}} {
+  global blocks stage_dir balance_own_clocks balance_own_cells balance_own_rounds balance_gain
+  set block_insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} { lappend block_insts $inst }
+  }
+  set block_names [lmap inst $block_insts { $inst getName }]
+  set report [open [file join $stage_dir $report_name] a]
+  set changed 0
+  foreach clock $balance_own_clocks {
+    set leaves [own_leaf_buffers $clock]
+    set means [own_means $clock $block_names]
+    set current [all_blocks_worst $block_insts $clock $means $aims]
+    puts $report [format "%s: %d leaf buffers clock only own registers; worst block %.1f ps from its aims" \
+      $clock [llength $leaves] $current]
+    for {set round 0} {$round < $balance_own_rounds} {incr round} {
+      set best ""
+      foreach leaf $leaves {
+        set cell [[$leaf getMaster] getName]
+        foreach other $balance_own_cells {
+          if {$other eq $cell} continue
+          $leaf swapMaster [[ord::get_db] findMaster $other]
+          set trial [all_blocks_worst $block_insts $clock [own_means $clock $block_names] $aims]
+          $leaf swapMaster [[ord::get_db] findMaster $cell]
+          puts [format "balance: try %s %s to %s: worst block %.1f ps" $clock [$leaf getName] $other $trial]
+          if {$trial < $current - $balance_gain && ($best eq "" || $trial < [lindex $best 0])} {
+            set best [list $trial $leaf $other]
+          }
+        }
+      }
+      if {$best eq ""} break
+      lassign $best trial leaf other
+      set status [$leaf getPlacementStatus]
+      set cell [[$leaf getMaster] getName]
+      $leaf swapMaster [[ord::get_db] findMaster $other]
+      $leaf setPlacementStatus PLACED
+      detailed_placement
+      $leaf setPlacementStatus $status
+      set means [own_means $clock $block_names]
+      set current [all_blocks_worst $block_insts $clock $means $aims]
+      puts $report [format "%s: %s from %s to %s, worst block now %.1f ps" $clock [$leaf getName] $cell $other $current]
+      incr changed
+    }
+    puts $report [format "%s: own registers %.1f ps (SS), %.1f ps (FF)" $clock {*}[dict values $means]]
+    foreach inst $block_insts {
+      puts $report [format "%s %s: final offset %.1f/%.1f ps (SS/FF)" [$inst getName] $clock {*}[block_offsets $inst $clock $means]]
     }
   }
   close $report

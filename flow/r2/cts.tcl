@@ -2,6 +2,19 @@
 # clock pins balanced on placement estimates, a little early. The ECO balances them again on
 # extracted wires, where it can add buffers more finely than it can take the clock earlier.
 
+# The tree stage is release 1.x's. In release 2.0 the tree of each clock in clock_buffer_clocks is
+# built again on its own, with a cell at least every clock_buffer_distance um, so that a partition
+# far out on the spine is reached through cells, whose delay scales between the corners as that
+# of the top's own branches does, and not through a long wire, which scales less (r17).
+rename clock_tree_synthesis build_clock_trees
+proc clock_tree_synthesis {args} {
+  build_clock_trees {*}$args
+  if {[info exists ::clock_buffer_distance]} {
+    foreach clock $::clock_buffer_clocks {
+      build_clock_trees {*}$args -clk_nets $clock -distance_between_buffers $::clock_buffer_distance
+    }
+  }
+}
 source [file join [file dirname [info script]] tree.tcl]
 
 if {[info exists blocks]} {

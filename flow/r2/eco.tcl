@@ -23,6 +23,7 @@ global_route -start_incremental
 if {[info exists blocks]} {
   source [file join [file dirname [info script]] balance.tcl]
   balance_blocks 0 {0.0 0.0}
+  balance_own_registers {0.0 0.0}
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
@@ -37,6 +38,28 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
 connect_supplies
+
+# The partitions' clock came up to 9 ps from what the balance had read wherever it put a buffer in
+# or took one out (revision B, r19), since the timer lacks the changed nets' extracted wires. A
+# second balance reads the routed ECO's extraction and only gives standing buffers other cells,
+# which leaves every net as extracted; only its own changes are routed again.
+if {[info exists blocks]} {
+  read_extracted
+  global_route -start_incremental
+  set changed [balance_blocks 0 {0.0 0.0} balance_routed.rpt 1]
+  incr changed [balance_own_registers {0.0 0.0} balance_routed.rpt]
+  if {$changed} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
+    repair_hold $eco_hold_margin
+    connect_supplies
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {$changed} {
+    detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
+    connect_supplies
+  }
+}
 check_supplies
 save_stage
 
