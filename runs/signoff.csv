@@ -79,6 +79,22 @@ iqe_top_eco,setup_slack_ns,0.022764
 iqe_top_eco,synth_cells,12188
 iqe_top_eco,timed_endpoints,23203
 iqe_top_eco,wire_length_um,377536
+iqe_top_r2,bench_cycles,4520
+iqe_top_r2,bench_latency_cycles,18
+iqe_top_r2,bench_throughput_gsps,16
+iqe_top_r2,cell_area_um2,3205.22
+iqe_top_r2,core_area_um2,89360.1
+iqe_top_r2,die_area_um2,90731
+iqe_top_r2,excepted_endpoints,304
+iqe_top_r2,exceptions,13
+iqe_top_r2,hold_slack_ns,0.007979
+iqe_top_r2,max_delays_ns,1
+iqe_top_r2,period_ns,1
+iqe_top_r2,power_mw,206.095
+iqe_top_r2,setup_slack_ns,0.037442
+iqe_top_r2,synth_cells,11722
+iqe_top_r2,timed_endpoints,23203
+iqe_top_r2,wire_length_um,345477
 iqe_top_revb,bench_cycles,4520
 iqe_top_revb,bench_latency_cycles,18
 iqe_top_revb,bench_throughput_gsps,16
@@ -111,3 +127,19 @@ iqe_top_revb_eco,setup_slack_ns,0.067856
 iqe_top_revb_eco,synth_cells,12188
 iqe_top_revb_eco,timed_endpoints,23203
 iqe_top_revb_eco,wire_length_um,354565
+iqe_top_revb_r2,bench_cycles,4520
+iqe_top_revb_r2,bench_latency_cycles,18
+iqe_top_revb_r2,bench_throughput_gsps,16
+iqe_top_revb_r2,cell_area_um2,3182.23
+iqe_top_revb_r2,core_area_um2,89360.1
+iqe_top_revb_r2,die_area_um2,90731
+iqe_top_revb_r2,excepted_endpoints,304
+iqe_top_revb_r2,exceptions,13
+iqe_top_revb_r2,hold_slack_ns,0.008834
+iqe_top_revb_r2,max_delays_ns,1
+iqe_top_revb_r2,period_ns,1
+iqe_top_revb_r2,power_mw,206.017
+iqe_top_revb_r2,setup_slack_ns,0.049281
+iqe_top_revb_r2,synth_cells,11722
+iqe_top_revb_r2,timed_endpoints,23203
+iqe_top_revb_r2,wire_length_um,340048
