@@ -12,7 +12,7 @@ set spine_over_notch 10.0
 
 # The static drop check feeds each partition's current into the middle of each of its M5 supply
 # pins, and from there it runs along the 0.12 um strap to the nearest M6 crossing. With release
-# 1.x's M6 pairs (0.544 um every 2.7 um) that stretch gave about 5 of the 9.5 mV at u_channel_3,
+# 1.x's M6 pairs (0.544 um every 2.7 um) that stretch gave about 7 of the 9.5 mV at u_channel_3,
 # 1.36% against 1.25% (r18). Narrower pairs at a finer pitch shorten it: every 1.35 um the drop
 # fell to 0.96%, but those took half of M6, and revision B's ECO left 156 routing violations at
 # the notch's inner corner (r19). Every 1.8 um they take 37% of M6, less than release 1.x's 44%.
