@@ -267,9 +267,11 @@ runs/.
      - serious
      - The top's drop is read at sign-off on release 2.0's layouts, with
        the partition's own figures. It came out at 1.36% (VDD) in revision
-       A, as the row foresaw; the denser grid (M7 every 2.7 um) is not made
-       yet, and the miss stands in tb/pending.
-     - The tops' release 2.0 sign-offs (r18).
+       A, as the row foresaw. The cause was the run along the partitions'
+       M5 straps to the next M6 crossing, so the fix is at M6, not M7: pairs
+       of 0.288 um every 1.8 um (37% of M6, against 44% before) bring it to
+       0.97% (VDD) and 1.13% (VSS) in both revisions.
+     - The tops' release 2.0 sign-offs (r18, r19).
    * - A2
      - With every partition allowed 10 ps from the top's own mean arrival,
        flat timing's reference (the mean over all registers, 82% of them in
@@ -280,9 +282,9 @@ runs/.
      - The balance aims at zero, not at the limit: the partitions come out
        within about 7 ps of the top's mean on the flow's extraction, which
        holds flat timing's reference within a few ps of the top's. Flat hold
-       at FF passes without the margin on every input group (+9.6 ps in
-       revision A, +9.5 ps in revision B).
-     - Flat timing at FF in both modes and both revisions (r17, r18).
+       at FF passes without the margin on every input group (+8.0 ps in
+       revision A, +8.8 ps in revision B).
+     - Flat timing at FF in both modes and both revisions (r17, r18, r19).
    * - A3
      - A partition that comes late cannot be mended by adding buffers at its
        clock pin, and a round that adds a buffer only when it helps leaves a
@@ -292,10 +294,13 @@ runs/.
      - On placement estimates the balance may also move a partition's pin
        one buffer up the tree, alone or with a new buffer, and on extracted
        wires it may take out a buffer that it put in or swap it for another.
-       Where neither brings a late partition within the limit, the flat
-       check fails: revision B's clk_ring misses by 3.2 ps at FF, and the
-       miss stands in tb/pending.
-     - Flat clock-balance figure (r17, r18).
+       It may give the tree buffer above the pin another cell, and the ECO
+       may move the top's own clk_ring registers instead. clk_ring's tree
+       has a cell every 60 um, so that no partition hangs on a long wire
+       that leaves it late. Where none of these brings a partition within
+       the limit, the flat check fails: revision B's u_channel_3 misses by
+       0.2 ps on clk_dsp at SS, and the miss stands in tb/pending.
+     - Flat clock-balance figure (r17, r18, r19).
    * - A4
      - The balance read only the slow corner, so a partition whose tree
        scales differently from the top's between the corners could be 0 ps

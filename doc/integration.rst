@@ -200,19 +200,19 @@ arrival at the top's own registers:
 =========  ==========  ==============  ==============
 Clock      Corner      Revision A      Revision B
 =========  ==========  ==============  ==============
-clk_dsp    SS          398 ps          414 ps
-clk_dsp    FF          243 ps          256 ps
-clk_ring   SS          354 ps          365 ps
-clk_ring   FF          217 ps          220 ps
+clk_dsp    SS          395 ps          411 ps
+clk_dsp    FF          241 ps          253 ps
+clk_ring   SS          391 ps          389 ps
+clk_ring   FF          235 ps          240 ps
 =========  ==========  ==============  ==============
 
-Unlike release 1.x, the partitions' registers arrive with the top's own in
-revision A, within 7.5 ps at both corners, so a chip that times the block
-flat sees about the same mean; in revision B the partitions' clk_ring
-registers come up to 13.2 ps later at FF (r17). The power at the
-sign-off's workload is 206.6 mW (A) and 206.2 mW (B), as in release 1.1.
-
-Release 2.0 is not signed off: the top's static drop, 1.36% of its 1.25%,
-and revision B's clk_ring balance are open (r18), and ``make handoff`` does
-not write its folders until they are closed. Release 1.1 remains the one
-to build into a chip.
+Unlike release 1.x, the partitions' registers arrive with the top's own:
+within 8.0 ps at both corners and on both clocks in revision A, and within
+8.9 ps in revision B except u_channel_3's clk_dsp registers, which come
+10.2 ps earlier at SS (r19). A chip that times the block flat therefore
+sees about the same mean. The power at the sign-off's workload is 206.1 mW,
+as in release 1.1. The top's static drop is 1.13% (VSS) of its 1.25%.
+With the partition's 0.47% the block drops 1.60% of the 2.5%, which leaves
+the chip 0.90% (release 1.1: 1.63%, leaving 0.87%). The top's M6 supply straps are
+0.288 um wide, a pair every 1.8 um, and its M7 straps, the supply pins,
+0.544 um every 5.4 um.

@@ -368,13 +368,21 @@ edge), and every pin still stands at least two tracks from the next. The L is
 middle of the spine has shorter routes to the outer partitions, within the
 same stages.
 
-The top's grid is release 1.x's: M6 straps of 0.544 um every 2.7 um and M7
-straps every 5.4 um over the whole L, dropping onto the partitions' M5
-straps. The partitions draw the same current from an L that is 13% smaller,
-so the current per M6 strap over a partition rises by about 11% while the
-strap runs 5% shorter. The sign-off read 1.36% on VDD in revision A, over
-the top's 1.25% (r18); a denser top grid, M7 straps every 2.7 um instead of
-5.4, is the planned fix and not yet made.
+The top's grid keeps release 1.x's M7 straps (0.544 um, a pair every
+5.4 um over the whole L), which are the top's supply pins. Its M6 straps are
+narrower and denser than release 1.x's: 0.288 um, a pair every 1.8 um,
+which takes 37% of the M6 tracks instead of 44%. The reason lies in how the
+drop is read at the top. Each partition's current enters the middle of each
+of its M5 supply pins (0.12 um wide) and runs along that strap to the
+nearest M6 crossing, at about 3.9 ohm per um. With release 1.x's pairs
+(0.544 um every 2.7 um) the current of one strap (2.5 mA) ran up to 1.4 um
+each way, which gave about 7 of the 9.5 mV at u_channel_3, 1.36% on VDD
+against the top's 1.25% (r18). Every 1.8 um the run is at most 0.76 um, and
+the sign-off reads 0.97% (VDD) and 1.13% (VSS) in both revisions (r19).
+Pairs every 1.35 um read 0.96% but took half of M6, and revision B's ECO
+then left routing violations at the notch's inner corner. Denser M7 straps,
+the first plan, would only have shortened the M6 run to the M7 strap, which
+the analysis takes as ideal.
 
 Clocking across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,19 +403,39 @@ ports, which is what the top's tree brings there (``build/r2/iqe_channel/
 insertion``). At the top, a partition's offset at a corner is the arrival at
 its clock pin plus that mean, less the mean arrival at the top's own
 registers. After the top's tree is built, ``flow/r2/balance.tcl`` changes
-each partition's clock pins in rounds. It tries a buffer beside the pin
-(BUFx3, BUFx4, BUFx6f or BUFx12f, about 15 to 25 ps at SS each), the removal
-of a buffer that it put in, another cell for that buffer, and, on placement
+each partition's clock pins in turn, u_channel_0 first. It tries a buffer
+beside the pin (BUFx3, BUFx4, BUFx6f or BUFx12f, about 15 to 25 ps at SS
+each), the removal of a buffer that it put in, another cell for that buffer,
+another cell for the tree buffer next above the pin, and, on placement
 estimates only, a move of the pin or its buffer one stage up the tree, alone
-or with a new buffer. Each change is made and taken back, the one that
+or with a new buffer. Each change is made and taken back, and the one that
 brings the worse corner nearest its aim is made, legalized and fixed in
-place, and the top's own mean is read again. Two passes go over every pin,
-since a change at one pin moves the tree under the others. The tree stage
-aims 9 ps early, since the routed wires put the partitions 3 to 20 ps later
-than the tree's estimates; the ECO balances again on the extracted wires,
-aiming at zero. The target is 10 ps, measured flat on the final layout
-(scripts/flat_timing.py ``--balance``) at SS and FF, for clk_dsp and
-clk_ring, in both modes and both revisions.
+place. Another cell for a tree buffer above the pin is tried where that
+buffer clocks only partitions, and on clk_ring also where it clocks the
+top's own registers, whose mean is then read again; it must leave the
+partitions balanced before it no further from their aims than this one. The
+tree stage aims 9 ps early, since the routed wires put the partitions 3 to
+20 ps later than the tree's estimates.
+
+The ECO balances again on the extracted wires, aiming at zero, in two
+passes. The first tries every change but the moves. After it, the top's own
+clk_ring registers may move instead: their leaf buffers take other cells
+(BUFx4 to BUFx12f), one at a time, while that brings the worst partition
+nearer its aim. A buffer put in or taken out leaves nets whose extracted
+wires the timer lacks, and the routed result then differed by up to 9 ps
+from what the balance had read (r19). So the ECO's changes are routed, the
+layout is extracted again, and a second pass gives the standing buffers
+other cells only, which changes no net. The target is 10 ps, measured flat
+on the final layout (scripts/flat_timing.py ``--balance``) at SS and FF, for
+clk_dsp and clk_ring, in both modes and both revisions.
+
+clk_ring's tree is built a second time on its own, with a cell at least every
+60 um. Without it the spine carried clk_ring up to 95 um between two cells,
+and a partition at the far end of such a wire came up to 13 ps later at FF,
+relative to the top's own registers, than at SS, because a wire's delay
+falls less between the corners than a cell's. No buffer step at its pin
+could then bring both corners within 10 ps (r17). clk_dsp's tree keeps
+release 1.x's settings.
 
 With the partitions balanced, the top's flow constraints of release 2.0
 (constraints/r2/iqe_top_flow.sdc) set every input hold delay to 0 on the

@@ -8,7 +8,7 @@ a figure that the stage reached does not have yet. The RTL is frozen at
 commit 9901c70; a later change to it needs a reason from a report, a review
 or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
-release 2.0 lays out release 1.1's sources again (r16 to r18). Each row names the
+release 2.0 lays out release 1.1's sources again (r16 to r20). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -327,3 +327,15 @@ work tree that was never committed, and its record says what it held.
      - \-
      - 6,574 die, 90,731 box
      - r18_release_2_0.rst
+   * - r19
+     - ae024cd
+     - both tops
+     - release 2.0: top grid (M6 every 1.8 um), clk_ring tree and balance (tries 9 to 15), whole sign-offs of both tops
+     - +37.4, +49.3 (tops); +36.4, +49.2 (flat)
+     - 0
+     - +8.0, +8.8 (tops); +8.0, +8.8 (flat)
+     - 0
+     - 0
+     - 23,914 / 23,552
+     - 90,731 box
+     - r19_release_2_0_ir_and_balance.rst
