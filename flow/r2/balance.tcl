@@ -113,11 +113,11 @@ proc remove_idle_buffer {net} {
 
 # One change at a pin: {add CELL PLACE} puts a buffer on the pin's net, at the pin, beside the
 # net's driver or at {x y}; {remove} takes out the balance buffer that drives the pin and
-# {resize CELL} gives it another cell; {move NET} moves the pin to another clock net; {feeder CELL
-# NAME} gives the tree buffer NAME above the pin another cell. Returns the change that undoes it. A change
-# that is kept (final 1) is legalized at once and its buffer fixed in place, since a buffer that
-# later legalization moves away from its pin would change the pin's arrival after it was judged.
-# Placement estimates are renewed only where the wires are not yet extracted.
+# {resize CELL} gives it another cell; {move NET} moves the pin to another clock net; {feeder
+# CELL NAME} gives the tree buffer NAME above the pin another cell. Returns the change that undoes
+# it. A change that is kept (final 1) is legalized at once and its buffer fixed in place, since a
+# buffer that later legalization moves away from its pin would change the pin's arrival after it
+# was judged. Placement estimates are renewed only where the wires are not yet extracted.
 proc change_pin {inst clock change estimate final} {
   set iterm [$inst findITerm $clock]
   lassign $change kind argument place
