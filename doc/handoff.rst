@@ -224,10 +224,17 @@ did not belong in their configurations.
 What release 2.0 changes
 ------------------------
 
-``make handoff-2.0`` writes the abstracts of release 2.0's tops and its
-resolved constraints, and then refuses its folders while the three sign-off
-runs of release 2.0 end in ``SIGNOFF FAIL`` (r18). Once they pass, its
-folders hold new files throughout: every level's GDS, LEF, Liberty,
-netlist, SPEF and constraints change with the new outlines, and the pin
-tables give every pin a new coordinate in the same order along the same
-edges (doc/integration.rst, Release 2.0).
+``make handoff-2.0`` writes the folders ``build/handoff/2.0/A`` and ``B``
+once the three sign-off runs of release 2.0 end in ``SIGNOFF PASS``, as they
+do since r19. Its folders hold new files throughout: every level's GDS,
+LEF, Liberty, netlist, SPEF and constraints change with the new outlines,
+and the pin tables give every pin a new coordinate in the same order along
+the same edges (doc/integration.rst, Release 2.0). The top's M7 supply pins
+keep release 1.x's width and pitch; its M6 straps below them are new.
+
+Release 2.0 is handed over but not signed off: revision B's flat clock
+balance misses by 0.2 ps (u_channel_3's clk_dsp registers 10.2 ps before
+the top's own at SS, against 10 ps; r19, r20). The folders' manifests name
+the sign-off runs, which pass; the miss is an own check of the project and
+stands in tb/pending. Release 1.1 remains the release that is signed off at
+every level and in every own check.

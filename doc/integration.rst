@@ -216,3 +216,8 @@ With the partition's 0.47% the block drops 1.60% of the 2.5%, which leaves
 the chip 0.90% (release 1.1: 1.63%, leaving 0.87%). The top's M6 supply straps are
 0.288 um wide, a pair every 1.8 um, and its M7 straps, the supply pins,
 0.544 um every 5.4 um.
+
+Release 2.0 is not signed off: every sign-off run passes, but revision B's
+clock balance misses by 0.2 ps at u_channel_3 (r19, r20). ``make handoff``
+writes both revisions' folders. Release 1.1 remains the release that is
+signed off at every level and in every own check.

@@ -339,3 +339,15 @@ work tree that was never committed, and its record says what it held.
      - 23,914 / 23,552
      - 90,731 box
      - r19_release_2_0_ir_and_balance.rst
+   * - r20
+     - d445415
+     - all levels
+     - make signoff and make handoff, clean clone, releases 1.0, 1.1 and 2.0; nine SIGNOFF PASS, release 2.0 misses revision B's clock balance by 0.2 ps
+     - +49.9, +37.4, +49.3 (2.0)
+     - 0
+     - +10.7, +8.0, +8.8 (2.0)
+     - 0
+     - 0
+     - \-
+     - 6,574 die, 90,731 box
+     - r20_release_2_0_clean_clone.rst
