@@ -64,8 +64,9 @@ hold +7.979 ps in both modes.
 
 The folders carry doc/handoff.rst and doc/integration.rst as they stood at
 d445415, whose release 2.0 sections still describe r18. The later commits
-bring them up to date; ``make handoff`` on main hands over the current
-ones.
+bring them up to date: ``make handoff-2.0`` on main at 6ef4e33 wrote both
+folders again, and they differ from the clone's only in those documents,
+runs/README.rst and the date line of the two SPEF files.
 
 Later commits
 -------------
