@@ -88,6 +88,27 @@ proc clocks_blocks_only {buffer} {
   return 1
 }
 
+# Whether a tree buffer's only load is a block's clock pin, within a balance buffer's reach of it.
+# Such a buffer does the work of a balance buffer, so on the routed database it may take the same
+# cells: the feeder cells alone left u_channel_3 of revision B 10.2 ps early, where its leaf's BUFx8
+# was already the slowest of them (r21). Further away a small cell brings the pin the slew that left
+# BUFx2 out (55 ps from a BUFx3 over 56 um in revision A, r21). Offered in the earlier passes too,
+# these cells changed their choices, and in revision A the buffers that the first ECO pass then put
+# in and took out came back from routing up to 18 ps from their reading (r21).
+set balance_pin_reach 10.0
+proc drives_only {buffer inst clock} {
+  global balance_pin_reach
+  set pin [$inst findITerm $clock]
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || [lindex $loads 0] ne $pin} { return 0 }
+  lassign [$pin getAvgXY] found x y
+  lassign [$buffer getLocation] bx by
+  expr {[microns [expr {abs($x - $bx) + abs($y - $by)}]] <= $balance_pin_reach}
+}
+
 # The net one buffer up the tree from a net, where the net's driver is a plain buffer of the
 # tree, so that a load may take the clock a stage earlier.
 proc net_above {net} {
@@ -309,7 +330,9 @@ proc balance_blocks {estimate aims {report_name balance.rpt} {sizes_only 0}} {
         }
         foreach feeder [lrange [tree_buffers_above $inst $clock] 0 [expr {$balance_feeder_levels - 1}]] {
           if {$clock in $balance_feeder_clocks || [clocks_blocks_only $feeder]} {
-            foreach cell $balance_feeder_cells {
+            set cells $balance_feeder_cells
+            if {$sizes_only && [drives_only $feeder $inst $clock]} { set cells [lsort -unique [concat $cells $balance_buffers]] }
+            foreach cell $cells {
               if {$cell ne [[$feeder getMaster] getName]} {
                 lappend candidates [list [list feeder $cell [$feeder getName]]]
               }
