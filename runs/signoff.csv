@@ -130,7 +130,7 @@ iqe_top_revb_eco,wire_length_um,354565
 iqe_top_revb_r2,bench_cycles,4520
 iqe_top_revb_r2,bench_latency_cycles,18
 iqe_top_revb_r2,bench_throughput_gsps,16
-iqe_top_revb_r2,cell_area_um2,3182.23
+iqe_top_revb_r2,cell_area_um2,3182.03
 iqe_top_revb_r2,core_area_um2,89360.1
 iqe_top_revb_r2,die_area_um2,90731
 iqe_top_revb_r2,excepted_endpoints,304
@@ -138,8 +138,8 @@ iqe_top_revb_r2,exceptions,13
 iqe_top_revb_r2,hold_slack_ns,0.008834
 iqe_top_revb_r2,max_delays_ns,1
 iqe_top_revb_r2,period_ns,1
-iqe_top_revb_r2,power_mw,206.017
-iqe_top_revb_r2,setup_slack_ns,0.049281
+iqe_top_revb_r2,power_mw,206.012
+iqe_top_revb_r2,setup_slack_ns,0.049282
 iqe_top_revb_r2,synth_cells,11722
 iqe_top_revb_r2,timed_endpoints,23203
 iqe_top_revb_r2,wire_length_um,340048
