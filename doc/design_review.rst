@@ -297,10 +297,12 @@ runs/.
        It may give the tree buffer above the pin another cell, and the ECO
        may move the top's own clk_ring registers instead. clk_ring's tree
        has a cell every 60 um, so that no partition hangs on a long wire
-       that leaves it late. Where none of these brings a partition within
-       the limit, the flat check fails: revision B's u_channel_3 misses by
-       0.2 ps on clk_dsp at SS, and the miss stands in tb/pending.
-     - Flat clock-balance figure (r17, r18, r19).
+       that leaves it late. On the routed top a tree buffer that drives a
+       pin alone, within 10 um of it, may also take the balance buffers'
+       cells, which brought revision B's u_channel_3 from -10.2 to -5.8 ps
+       on clk_dsp at SS (r21). Where none of these brings a partition
+       within the limit, the flat check fails.
+     - Flat clock-balance figure (r17, r18, r19, r21).
    * - A4
      - The balance read only the slow corner, so a partition whose tree
        scales differently from the top's between the corners could be 0 ps

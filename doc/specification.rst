@@ -425,7 +425,12 @@ nearer its aim. A buffer put in or taken out leaves nets whose extracted
 wires the timer lacks, and the routed result then differed by up to 9 ps
 from what the balance had read (r19). So the ECO's changes are routed, the
 layout is extracted again, and a second pass gives the standing buffers
-other cells only, which changes no net. The target is 10 ps, measured flat
+other cells only, which changes no net. In that pass a tree buffer that
+drives a partition's pin alone, within 10 um of it, may also take the
+balance buffers' cells, since it does a balance buffer's work (r21). The
+balance reads the partitions about 2 ps later against the top's own
+registers than flat timing does, because the flow's extraction and the
+sign-off's differ slightly; the aim stays at zero. The target is 10 ps, measured flat
 on the final layout (scripts/flat_timing.py ``--balance``) at SS and FF, for
 clk_dsp and clk_ring, in both modes and both revisions.
 

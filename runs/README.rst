@@ -8,7 +8,7 @@ a figure that the stage reached does not have yet. The RTL is frozen at
 commit 9901c70; a later change to it needs a reason from a report, a review
 or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
-release 2.0 lays out release 1.1's sources again (r16 to r20). Each row names the
+release 2.0 lays out release 1.1's sources again (r16 to r22). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -351,3 +351,15 @@ work tree that was never committed, and its record says what it held.
      - \-
      - 6,574 die, 90,731 box
      - r20_release_2_0_clean_clone.rst
+   * - r21
+     - 364ddfe
+     - both tops
+     - release 2.0: balance tries 16 to 18, leaf buffers alone at a pin may take the balance buffers' cells on the routed top; revision B's whole sign-off; own checks of 2.0 pass
+     - +37.4, +49.3 (tops); +36.4, +49.2 (flat)
+     - 0
+     - +8.0, +8.8 (tops); +8.0, +8.8 (flat)
+     - 0
+     - 0
+     - 23,914 / 23,552
+     - 90,731 box
+     - r21_release_2_0_balance_closed.rst
