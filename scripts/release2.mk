@@ -7,6 +7,8 @@ R2_CHANNEL := $(R2)/iqe_channel
 R2_TOP := $(R2)/iqe_top
 R2_TOP_REVB := $(R2)/iqe_top_revb
 R2_FLOW := flow/r2/common.tcl $(FLOW_COMMON)
+# The stages from the clock tree on read the corners from flow/r2, a copy of release 1.x's file.
+R2_LATE := $(LATE_COMMON) flow/r2/corners.tcl
 SDC_r2_iqe_channel := $(SDC_iqe_channel)
 SDC_r2_iqe_top := constraints/r2/iqe_top_flow.sdc
 R2_TOP_SETTINGS := flow/iqe_top.tcl flow/iqe_top_r2.tcl
@@ -45,10 +47,10 @@ $(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,floorplan,synth,$(SDC_r2_
 $(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,pdn,floorplan,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS)))
 $(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,scan,pdn,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS)))
 $(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,place,scan,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS)))
-$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,cts,place,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(LATE_COMMON) flow/r2/tree.tcl))
-$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,route,cts,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(LATE_COMMON)))
-$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,eco,route,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(LATE_COMMON)))
-$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,finish,eco,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(LATE_COMMON)))
+$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,cts,place,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(R2_LATE) flow/r2/tree.tcl))
+$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,route,cts,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(R2_LATE)))
+$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,eco,route,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(R2_LATE)))
+$(eval $(call r2_stage_rule,iqe_channel,iqe_channel_r2,finish,eco,$(SDC_r2_iqe_channel),$(R2_CHANNEL_INPUTS) $(R2_LATE)))
 
 $(eval $(call eco_gds_rule,$(R2_CHANNEL),$(R2_CHANNEL)/finish/finish.def,,,2.0))
 $(R2_CHANNEL)/final/stamp: $(R2_CHANNEL)/finish/stamp
@@ -99,10 +101,10 @@ $(eval $(call r2_stage_rule,$(1),$(2),floorplan,synth,$(SDC_r2_iqe_top),$(R2_TOP
 $(eval $(call r2_stage_rule,$(1),$(2),pdn,floorplan,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3)))
 $(eval $(call r2_stage_rule,$(1),$(2),scan,pdn,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(R2_CHANNEL)/scan/chains.json))
 $(eval $(call r2_stage_rule,$(1),$(2),place,scan,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3)))
-$(eval $(call r2_stage_rule,$(1),$(2),cts,place,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(LATE_COMMON) flow/r2/tree.tcl $(R2_BALANCE)))
-$(eval $(call r2_stage_rule,$(1),$(2),route,cts,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(LATE_COMMON)))
-$(eval $(call r2_stage_rule,$(1),$(2),eco,route,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(LATE_COMMON) $(R2_BALANCE)))
-$(eval $(call r2_stage_rule,$(1),$(2),finish,eco,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(LATE_COMMON)))
+$(eval $(call r2_stage_rule,$(1),$(2),cts,place,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(R2_LATE) flow/r2/tree.tcl $(R2_BALANCE)))
+$(eval $(call r2_stage_rule,$(1),$(2),route,cts,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(R2_LATE)))
+$(eval $(call r2_stage_rule,$(1),$(2),eco,route,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(R2_LATE) $(R2_BALANCE)))
+$(eval $(call r2_stage_rule,$(1),$(2),finish,eco,$(SDC_r2_iqe_top),$(R2_TOP_SETTINGS) $(3) $(R2_LATE)))
 $(eval $(call eco_gds_rule,$(R2)/$(1),$(R2)/$(1)/finish/finish.def,$(R2_CHANNEL)/abstract/iqe_channel.lef,$(R2_CHANNEL)/final/final.gds,2.0))
 $(R2)/$(1)/final/stamp: $(R2)/$(1)/finish/stamp $(R2_CHANNEL)/final/stamp $(R2_CHANNEL)/abstract/stamp
 endef
