@@ -232,9 +232,6 @@ and the pin tables give every pin a new coordinate in the same order along
 the same edges (doc/integration.rst, Release 2.0). The top's M7 supply pins
 keep release 1.x's width and pitch; its M6 straps below them are new.
 
-Release 2.0 is handed over but not signed off: revision B's flat clock
-balance misses by 0.2 ps (u_channel_3's clk_dsp registers 10.2 ps before
-the top's own at SS, against 10 ps; r19, r20). The folders' manifests name
-the sign-off runs, which pass; the miss is an own check of the project and
-stands in tb/pending. Release 1.1 remains the release that is signed off at
-every level and in every own check.
+Release 2.0 is signed off at every level and in every own check (r21,
+r22), and its folders' manifests name the three sign-off runs, all
+``PASS``.

@@ -208,8 +208,7 @@ clk_ring   FF          235 ps          240 ps
 
 Unlike release 1.x, the partitions' registers arrive with the top's own:
 within 8.0 ps at both corners and on both clocks in revision A, and within
-8.9 ps in revision B except u_channel_3's clk_dsp registers, which come
-10.2 ps earlier at SS (r19). A chip that times the block flat therefore
+8.9 ps in revision B (r19, r21). A chip that times the block flat therefore
 sees about the same mean. The power at the sign-off's workload is 206.1 mW,
 as in release 1.1. The top's static drop is 1.13% (VSS) of its 1.25%.
 With the partition's 0.47% the block drops 1.60% of the 2.5%, which leaves
@@ -217,7 +216,5 @@ the chip 0.90% (release 1.1: 1.63%, leaving 0.87%). The top's M6 supply straps a
 0.288 um wide, a pair every 1.8 um, and its M7 straps, the supply pins,
 0.544 um every 5.4 um.
 
-Release 2.0 is not signed off: every sign-off run passes, but revision B's
-clock balance misses by 0.2 ps at u_channel_3 (r19, r20). ``make handoff``
-writes both revisions' folders. Release 1.1 remains the release that is
-signed off at every level and in every own check.
+Release 2.0 is signed off at every level and in every own check, in both
+revisions (r21, r22), and ``make handoff`` writes both revisions' folders.

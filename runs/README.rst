@@ -363,3 +363,15 @@ work tree that was never committed, and its record says what it held.
      - 23,914 / 23,552
      - 90,731 box
      - r21_release_2_0_balance_closed.rst
+   * - r22
+     - da34ebc
+     - all levels
+     - make signoff and make handoff, clean clone, releases 1.0, 1.1 and 2.0; nine SIGNOFF PASS and every own check passing: release 2.0 signed off
+     - +49.9, +37.4, +49.3 (2.0)
+     - 0
+     - +10.7, +8.0, +8.8 (2.0)
+     - 0
+     - 0
+     - \-
+     - 6,574 die, 90,731 box
+     - r22_release_2_0_signed_off.rst
