@@ -63,8 +63,10 @@ the partition's and each top's run, all ``PASS``::
    # judged by build/signoff/iqe_channel_r2/report.json, PASS, and build/signoff/iqe_top_revb_r2/report.json, PASS
 
 The folders carry the documents of da34ebc, which still call release 2.0
-unsigned; the documents of later commits say that it is signed off, and
-``make handoff-2.0`` on main writes them into the folders.
+unsigned. ``make handoff-2.0`` on main (f279e66, 3 min 40 s, exit 0) wrote
+both folders again with the current documents; apart from those, the runs
+table and the recorded rows, every file but the SPEF equals the clone's
+byte for byte (the SPEF files differ in their date line).
 
 Release 2.0 therefore meets every item of its job: the three sign-offs
 pass with their goals, the own checks pass in both revisions, the
