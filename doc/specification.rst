@@ -446,3 +446,93 @@ With the partitions balanced, the top's flow constraints of release 2.0
 (constraints/r2/iqe_top_flow.sdc) set every input hold delay to 0 on the
 sample, sequencer, ring and scan inputs, without release 1.x's 15 ps margin.
 The sign-off constraints are the same for both releases.
+
+Release 2.1: spare cells and revision A's hold padding
+-----------------------------------------------------
+
+Release 2.1 is an ECO on release 2.0's routed databases, at the partition and
+at both tops. It adds spare cells, so that a functional fix found after the
+base masks are made can be made in the metal and via layers alone, and it
+takes out hold padding that revision A's top does not need. Function,
+outline, pins, the place of every existing cell and the clock trees stay as
+release 2.0 left them. Each ECO starts from the level's database before fill
+and notch-pin extension (``build/r2/LEVEL/eco/eco.odb``), and release 2.0's
+finish step then fills the rows and extends the notch pins once.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in clusters of ten cells, one of each of the following, all LVT:
+
+=======================  ============================  =========================
+Cell                     Kind                          Inputs held by
+=======================  ============================  =========================
+SDFHx1_ASAP7_75t_L       register, the levels' own     TIELO (D, SI, SE, CLK)
+NAND2x1_ASAP7_75t_L      2-input NAND                  TIEHI
+NOR2x1_ASAP7_75t_L       2-input NOR                   TIELO
+INVx1_ASAP7_75t_L        inverter                      TIELO
+BUFx2_ASAP7_75t_L        buffer                        TIELO
+AOI21x1_ASAP7_75t_L      AND-OR-invert                 TIEHI
+OAI21x1_ASAP7_75t_L      OR-AND-invert                 TIELO
+XOR2x1_ASAP7_75t_L       XOR                           TIELO
+TIEHIx1_ASAP7_75t_L      tie high                      \-
+TIELOx1_ASAP7_75t_L      tie low                       \-
+=======================  ============================  =========================
+
+A cluster takes 4.27 um of row (1.15 um2). Its two tie cells hold every
+spare input, and every spare output is left open, so a fix cuts an input
+off its tie net and joins it to the signal, and a tie cell is at hand for an
+input that the fix leaves unused. The register is a scan flop like every
+other register, but its clock and scan enable are tied low, so it is on no
+chain and no clock tree. XOR2x1 is used because the flow keeps the weaker
+XOR2xp5 out of the layout. Every spare is named
+``spare_CLUSTER_KIND`` (for example ``spare_c07_nand2``), and each tie net
+``spare_CLUSTER_lo`` or ``spare_CLUSTER_hi``.
+
+Clusters stand on a regular grid over each level's own logic. The grid's
+tiles cover the level, and every tile that holds at least one of the level's
+own registers gets one cluster, placed at the free sites nearest the mean
+position of those registers. A cluster therefore sits in the middle of the
+logic that it serves, never under a memory or in an empty corner. Spares go
+only into space that filler cells hold in release 2.0, so no existing cell
+moves.
+
+==============================  ==================  ==================  ==================
+Figure                          Partition           Top, revision A     Top, revision B
+==============================  ==================  ==================  ==================
+Tiles                           6 x 5 over the      30 x 30 um from     as revision A
+                                core, 11.86 x
+                                17.50 um            the die's corner
+Tiles with registers            26                  46                  44
+Spare and tie cells             260                 460                 440
+Share of the level's cells      1.4% of 18,733      1.9% of 23,914      1.9% of 23,551
+Free area taken                 30 of 1,470 um2     53 of 9,498 um2     51 um2
+Register to cluster, derived    11.6 um             20.0 um             25.8 um
+Register to cluster, held       14 um               28 um               28 um
+==============================  ==================  ==================  ==================
+
+The counts and distances come from release 2.0's final layouts: the
+registers' positions, the tiles they fall in, and the distance from every
+register to the nearest tile's mean. The held figure allows for the
+cluster's own spread of about 2 um after legalization, since a register is
+measured to the farthest cell of its nearest complete cluster. The partition's
+tiles are smaller than the top's because a fix there is most likely in the
+filter or rotator, whose registers are packed densely. At the top the
+registers lie in the spine, in the input pipelines along the west edge, in
+the load pipelines and ring logic by the north edge and in the channels
+between partitions, and a 30 um tile puts a cluster into each of them.
+
+Revision B's spine at the notch's inner corner closed its routing narrowly
+(r18, r19), so no cluster stands between x = 233.5 and 283.5 um in the spine
+(y = 95.6 to 119.6 um). The one tile whose mean falls there takes its cluster
+to the box's west side at the same height, which sets revision B's derived
+distance of 25.8 um. Revision B has its own clusters, since its spine and
+pipelines moved.
+
+The sign-off accepts a register whose clock pin is tied. The project's flat
+timing, scan and floorplan checks list the ``spare_`` registers with a tied
+clock apart, by name and count, and still fail on any other register that is
+unclocked or off a chain. ``scripts/check_spares.py`` reads each final DEF
+and reports every cluster's count and mix, the largest register-to-cluster
+distance against the held figure, and any spare input that is not on a tie
+net.
