@@ -256,6 +256,9 @@ pictures:
 
 ci:
 	$(SIGNOFF) lock
+	@for config in signoff/iqe_channel_r21.toml signoff/iqe_top_r21.toml signoff/iqe_top_revb_r21.toml; do \
+	  $(SIGNOFF) validate $$config || exit 1; \
+	done
 	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_channel
 	$(SIGNOFF) run signoff/iqe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(MAKE) channel-place channel-equivalence
@@ -278,7 +281,8 @@ ci:
 	  --block-chains $(R2_CHANNEL)/scan/chains.json --lef $(R2_CHANNEL)/abstract/iqe_channel.lef
 
 clean:
-	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include scripts/release2.mk
+-include scripts/release21.mk

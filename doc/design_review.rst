@@ -10,7 +10,8 @@ model, and D7 from reading the RTL. Rows C1 to C6 came from a reading of
 the closed layouts and their records after the RTL was frozen, and E1 is
 the first change after release 1.0 was handed over. Rows A1 to A9 came from
 a reading of release 2.0's floorplan and clocking (specification, Release
-2.0) by a reviewer who had no part in it. The bench runs named
+2.0) by a reviewer who had no part in it, and rows S1 to S5 from a reading
+of release 2.1's job (specification, Release 2.1) in the same way. The bench runs named
 here are the eleven runs of tb/iqe_tb.sv (see tb/README.rst), twelve in
 release 1.1; all of them pass, and the sign-off runs named are recorded in
 runs/.
@@ -351,3 +352,57 @@ runs/.
        utilization band (64% +- 1) fails a netlist that grows by more than
        about 80 um2.
      - scripts/check_floorplan.py ``--release 2.0`` in CI.
+   * - S1
+     - Listing spare gates and tie cells under the [frozen] exceptions fails
+       the check, since placement compares only the start's cells and logic
+       only registers, macros and outputs, so those entries match no change.
+       One reason per entry cannot be written either, as the table has one.
+     - serious
+     - Only what the check reports is listed: the spare registers (logic,
+       clock_tree) and revision A's removed hold buffers (placement). The
+       reason stands in the table's one reason, with a comment above each
+       entry, and a goal on cells_added holds the spare and tie count.
+     - [frozen] and the cells_added goal in the three release 2.1
+       sign-offs.
+   * - S2
+     - A spare register with a tied clock passes the sign-off, but the
+       project's flat timing fails every mode on an unclocked register, and
+       the floorplan check counts every scan flop as one that must be on a
+       chain.
+     - serious
+     - The project's checks list the ``spare_`` registers with a tied clock
+       by name and count, and still fail on any other register that is
+       unclocked or off a chain.
+     - Flat timing and floorplan checks of release 2.1, both modes and
+       revisions.
+   * - S3
+     - A hold floor of +8.0 ps set in flat timing alone leaves about +6 ps in
+       the top's own sign-off, which counts input delays from the mean of
+       the top's own registers, while flat timing counts them from a mean
+       that the partitions dominate.
+     - serious
+     - The +8.0 ps floor holds in revision A's own sign-off in both modes
+       and in flat timing.
+     - Revision A's release 2.1 sign-off and flat timing at FF.
+   * - S4
+     - "No setup below release 2.0's" and "balance as before" had no
+       tolerance, while the ECO router moves clock wires next to the nets
+       it routes (release 1.1's sixteen cells moved the partition's views by
+       up to 1.8 ps), and revision B's balance had 1.1 ps left.
+     - serious
+     - Setup meets the specification and stays within 2 ps of release
+       2.0's at each level; clock wires are held where the router allows,
+       and the count of rerouted clock nets is recorded; the balance is
+       measured again against its 10 ps limit.
+     - Release 2.1's sign-offs and flat balance figure.
+   * - S5
+     - Release 2.0's finish step run again on its finished database would
+       extend each notch pin a second time, spares in revision B's spine at
+       the notch's inner corner would crowd the routing that closed
+       narrowly there, and nothing would read release 2.1's configurations
+       until the long run.
+     - minor
+     - Each ECO starts from the database before fill and pin extension, no
+       cluster stands in revision B's spine at the notch corner, and CI
+       validates the three configurations.
+     - [frozen] pins, revision B's routing, CI.

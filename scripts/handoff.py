@@ -35,6 +35,12 @@ RELEASES = {
         "A": {"layout": "r2/iqe_top", "views": "r2/iqe_top", "signoff": "iqe_top_r2"},
         "B": {"layout": "r2/iqe_top_revb", "views": "r2/iqe_top_revb", "signoff": "iqe_top_revb_r2"},
     },
+    "2.1": {
+        "partition": {"layout": "r21/iqe_channel", "views": "r21/iqe_channel", "signoff": "iqe_channel_r21"},
+        "A": {"layout": "r21/iqe_top", "views": "r21/iqe_top", "signoff": "iqe_top_r21"},
+        "B": {"layout": "r21/iqe_top_revb", "views": "r21/iqe_top_revb", "signoff": "iqe_top_revb_r21"},
+        "spares": True,
+    },
 }
 REVISIONS = ("A", "B")
 
@@ -233,6 +239,33 @@ def pin_order(def_path, csv_path):
     return len(rows)
 
 
+def spare_list(def_path, csv_path):
+    """Every spare cell of a DEF (instances named spare_*), with its cell and place, as CSV."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"handoff: {def_path} has no COMPONENTS section")
+    rows = []
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(spare_(c\d+)_\S+)\s+(\S+)", statement)
+        if not match:
+            continue
+        place = re.search(r"\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if not place:
+            sys.exit(f"handoff: spare {match.group(1)} in {def_path} is not placed")
+        rows.append([match.group(1), match.group(3), match.group(2), f"{int(place.group(1)) / units:.3f}",
+                     f"{int(place.group(2)) / units:.3f}", place.group(3)])
+    if not rows:
+        sys.exit(f"handoff: {def_path} holds no spare cell")
+    with open(csv_path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "cell", "cluster", "x_um", "y_um", "orientation"])
+        writer.writerows(sorted(rows))
+    return len(rows)
+
+
 def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0:
@@ -280,6 +313,11 @@ def assemble(release, revision, build, signoff_root, out):
     for level, def_path in definitions.items():
         count = pin_order(def_path, os.path.join(folder, "pins", f"{level}.csv"))
         print(f"handoff {release} {revision}: {count} pins of {level} from {def_path}")
+    if RELEASES[release].get("spares"):
+        os.makedirs(os.path.join(folder, "spares"))
+        for level, def_path in definitions.items():
+            count = spare_list(def_path, os.path.join(folder, "spares", f"{level}.csv"))
+            print(f"handoff {release} {revision}: {count} spare cells of {level} from {def_path}")
 
     listed = sorted(os.path.relpath(os.path.join(root, name), folder)
                     for root, _, names in os.walk(folder) for name in names)

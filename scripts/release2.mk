@@ -180,7 +180,7 @@ r2_own_checks = \
 	$(PYTHON) scripts/pin_diff.py --partition $(R2_CHANNEL) --reports $(R2_RUNS)/iqe_top_r2/report.json \
 	  $(R2_RUNS)/iqe_top_revb_r2/report.json $(R2_RUNS)/iqe_channel_r2/report.json || failed="$$failed partition-identity"
 
-.PHONY: signoff-2.0 checks-2.0 r2-gds signoff
+.PHONY: signoff-2.0 checks-2.0 r2-gds
 
 r2-gds: $(R2_CHANNEL)/final/stamp $(R2_TOP)/final/stamp $(R2_TOP_REVB)/final/stamp $(R2_TOP)/synth/stamp
 
@@ -203,15 +203,6 @@ signoff-2.0: r2-gds r2-channel-abstract
 	$(r2_own_checks); \
 	if [ -n "$$failed" ]; then echo "signoff-2.0: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-2.0: PASS, every level of release 2.0 and every own check"
-
-# every release, each to the end whatever the others gave
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
-	if [ $$status != 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
-	echo "signoff: PASS, releases 1.0, 1.1 and 2.0"
 
 # ---- hand-off of release 2.0
 
@@ -251,7 +242,6 @@ handoff-2.0: $(R2_TOP)/abstract/stamp $(R2_TOP_REVB)/abstract/stamp $(R2_CHANNEL
 	    && echo "handoff 2.0 $$revision: every file matches MANIFEST" || exit 1; \
 	done
 
-handoff: handoff-1.0 handoff-1.1 handoff-2.0
 
 # ---- release 2.0: congestion and density maps of the partition, and pictures of the finished layouts
 
