@@ -495,7 +495,10 @@ own registers gets one cluster, placed at the free sites nearest the mean
 position of those registers. A cluster therefore sits in the middle of the
 logic that it serves, never under a memory or in an empty corner. Spares go
 only into space that filler cells hold in release 2.0, so no existing cell
-moves.
+moves. The tops' pipeline registers stand in placement regions, which the
+legalizer keeps other cells out of, so a cluster whose point lies within
+1 um of such a region joins it. Left outside, a cluster beside a full
+pipeline band spread over 10 um and more.
 
 ==============================  ==================  ==================  ==================
 Figure                          Partition           Top, revision A     Top, revision B
@@ -503,16 +506,16 @@ Figure                          Partition           Top, revision A     Top, rev
 Tiles                           6 x 5 over the      30 x 30 um from     as revision A
                                 core, 11.86 x
                                 17.50 um            the die's corner
-Tiles with registers            26                  46                  44
-Spare and tie cells             260                 460                 440
-Share of the level's cells      1.4% of 18,733      1.9% of 23,914      1.9% of 23,551
-Free area taken                 30 of 1,470 um2     53 of 9,498 um2     51 um2
-Register to cluster, derived    11.6 um             20.0 um             25.8 um
+Tiles with registers            26                  47                  44
+Spare and tie cells             260                 470                 440
+Share of the level's cells      1.4% of 18,733      2.0% of 23,914      1.9% of 23,551
+Free area taken                 30 of 1,470 um2     54 of 9,498 um2     51 um2
+Register to cluster, derived    11.6 um             19.7 um             26.1 um
 Register to cluster, held       14 um               28 um               28 um
 ==============================  ==================  ==================  ==================
 
 The counts and distances come from release 2.0's final layouts: the
-registers' positions, the tiles they fall in, and the distance from every
+registers' centres, the tiles they fall in, and the distance from every
 register to the nearest tile's mean. The held figure allows for the
 cluster's own spread of about 2 um after legalization, since a register is
 measured to the farthest cell of its nearest complete cluster. The partition's
@@ -526,7 +529,7 @@ Revision B's spine at the notch's inner corner closed its routing narrowly
 (r18, r19), so no cluster stands between x = 233.5 and 283.5 um in the spine
 (y = 95.6 to 119.6 um). The one tile whose mean falls there takes its cluster
 to the box's west side at the same height, which sets revision B's derived
-distance of 25.8 um. Revision B has its own clusters, since its spine and
+distance of 26.1 um. Revision B has its own clusters, since its spine and
 pipelines moved.
 
 The sign-off accepts a register whose clock pin is tied. The project's flat

@@ -80,7 +80,7 @@ R21_CHANNEL_FINAL = $(SIGNOFF_RUNS)/iqe_channel_r21/layout/final.v
 # The spare plan's held register-to-cluster distances and cluster counts (specification, release 2.1),
 # and revision B's keep-out box in the spine at the notch's inner corner
 R21_SPARES_iqe_channel := --clusters 26 --max-distance 14
-R21_SPARES_iqe_top := --clusters 46 --max-distance 28
+R21_SPARES_iqe_top := --clusters 47 --max-distance 28
 R21_SPARES_iqe_top_revb := --clusters 44 --max-distance 28 --keep-out 233.5 95.58 283.5 119.61
 
 # $(call r21_top_checks,FOLDER,STRIP): release 2.0's checks of one top revision on release 2.1's
@@ -95,7 +95,7 @@ r21_top_checks = status=0; \
 	  --top-parasitics $(SIGNOFF_RUNS)/$(1)_r21/parasitics --block-parasitics $(SIGNOFF_RUNS)/iqe_channel_r21/parasitics \
 	  --corners SS FF --modes func shift --timer '$(FLAT_TIMER)' --balance $(R2_BALANCE_LIMIT) \
 	  --out $(R21_CHECKS)/flat_timing_$(1) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R21)/$(1)/eco/eco.def --settings flow/$(1)_r2.tcl \
+	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R21)/$(1)/finish/finish.def --settings flow/$(1)_r2.tcl \
 	  --level iqe_top --floorplan $(R2)/$(1)/floorplan/floorplan.json --chains $(R2)/$(1)/scan/chains.json \
 	  --block-chains $(R2)/iqe_channel/scan/chains.json --lef $(R21_CHANNEL)/abstract/iqe_channel.lef --strip $(2) || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(R21)/$(1)/finish/finish.def $(R21_SPARES_$(1)) \
@@ -108,7 +108,7 @@ r21_own_checks = \
 	  $(CHECK_CELLS) --out $(R21_CHECKS)/scan/iqe_channel --simulator '$(GATE_SIMULATION)' || failed="$$failed check-scan-partition"; \
 	{ $(call r21_top_checks,iqe_top,26); } || failed="$$failed checks-top"; \
 	{ $(call r21_top_checks,iqe_top_revb,6); } || failed="$$failed checks-top-revb"; \
-	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R21_CHANNEL)/eco/eco.def --level iqe_channel \
+	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R21_CHANNEL)/finish/finish.def --level iqe_channel \
 	  --settings flow/iqe_channel_r2.tcl --floorplan $(R2_CHANNEL)/floorplan/floorplan.json \
 	  --chains $(R2)/iqe_channel/scan/chains.json || failed="$$failed floorplan-partition"; \
 	$(PYTHON) scripts/check_spares.py --def $(R21_CHANNEL)/finish/finish.def $(R21_SPARES_iqe_channel) \

@@ -86,10 +86,10 @@ max = 92000
 start = "build/r2/iqe_top/finish/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 reason = "release 2.1 adds spare-cell clusters in space that fillers held in release 2.0, each with its inputs on tie cells and its outputs open, and leaves every other cell, pin and clock of release 2.0 in place; the spare registers are new registers with their clock tied low, which logic and clock_tree report"
-# spare registers of the 46 clusters, SDFHx1 with D, SI, SE and CLK on the cluster's tie-low net
+# spare registers of the 47 clusters, SDFHx1 with D, SI, SE and CLK on the cluster's tie-low net
 except = ["spare_c*_reg"]
 
-# 46 clusters of eight spares and two tie cells (specification, release 2.1)
+# 47 clusters of eight spares and two tie cells (specification, release 2.1)
 [[goal]]
 figure = "cells_added"
-max = 460
+max = 470
