@@ -48,6 +48,9 @@ CLOCK_GATES = re.compile(r"^ICG")
 SCAN_FLOPS = re.compile(r"^SDF")
 PLAIN_FLOPS = re.compile(r"^(DFF|DHL|DLL|ASYNC_DFF)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TIE_CELLS = re.compile(r"^TIE(HI|LO)")
+# spare registers, which stand off the chains with their clock pin tied
+SPARE = re.compile(r"^spare_")
 
 # first register of iqe_sync, which must pass its value to the second stage alone
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\[\d+\])?$")
@@ -576,6 +579,11 @@ class Connectivity:
                     waiting += [self.net_of[sink, out] for out in self.outputs(sink)]
         return found
 
+    def tied_clock(self, inst):
+        net = self.net_of.get((inst, "CLK"))
+        driver = self.driver.get(net) if net is not None else None
+        return driver is not None and driver[0] != "PIN" and TIE_CELLS.match(self.master(driver[0]) or "") is not None
+
     def clock_root(self, inst, cache):
         """The port whose clock reaches the register, through the tree's buffers and clock gates."""
         net = self.net_of.get((inst, "CLK"))
@@ -643,8 +651,10 @@ def check_scan(design, lef, settings, level, record, block_record, report):
     rows, block_rows = read_records(record, block_record)
     flops = sorted(name for name, component in design.components.items() if SCAN_FLOPS.match(component["master"]))
     plain = sorted(name for name, component in design.components.items() if PLAIN_FLOPS.match(component["master"]))
-    report.item("scan/flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan"
-                + (f": {', '.join(plain[:4])}" if plain else ""))
+    spares = [flop for flop in flops if SPARE.match(flop)]
+    flops = [flop for flop in flops if not SPARE.match(flop)]
+    report.item("scan/flops", flops and not plain, f"{len(flops)} scan flops" + (f" and {len(spares)} spare registers" if spares else "")
+                + f", {len(plain)} flops without scan" + (f": {', '.join(plain[:4])}" if plain else ""))
     if not design.nets:
         report.item("scan/chains", False, "the DEF has no NETS section, so no chain can be traced")
         return
@@ -745,6 +755,18 @@ def check_scan(design, lef, settings, level, record, block_record, report):
     loose = [flop for flop in flops if flop not in owner]
     report.item("scan/coverage", not loose, f"{len(flops) - len(loose)} of {len(flops)} scan flops on a chain"
                 + (f"; not on any: {', '.join(loose[:4])}" if loose else ""))
+    if spares:
+        live = [spare for spare in spares if not links.tied_clock(spare)]
+        chained = [spare for spare in spares if spare in owner]
+        tied = [spare for spare in spares if spare not in live and spare not in chained]
+        detail = f"{len(tied)} of {len(spares)} spare registers off the chains with a tied clock"
+        if live:
+            detail += f"; clock not tied: {', '.join(live[:4])}"
+        if chained:
+            detail += f"; on a chain: {', '.join(chained[:4])}"
+        if not live and not chained:
+            detail += f": {' '.join(tied)}"
+        report.item("scan/spares", not live and not chained, detail)
     known = [length for _, length, _ in full.values() if length is not None]
     if known:
         report.note(f"chain lengths {min(known)} to {max(known)}")

@@ -12,6 +12,7 @@ from gate_netlist import CheckError, run, tail  # noqa: E402
 SCRIPT = os.path.join("scripts", "flat_timing.tcl")
 RESULT = re.compile(r"^FLAT RESULT (\S+) (\S+) setup (-?[0-9.eE+]+) hold (-?[0-9.eE+]+)$", re.M)
 BALANCE = re.compile(r"^FLAT BALANCE (\S+) (\S+) (\S+) (\S+) (-?[0-9.eE+]+|-) (\d+)$", re.M)
+SPARE = re.compile(r"^FLAT SPARE (\S+) (\S+) (\S+)$", re.M)
 
 
 def parse_arguments():
@@ -92,6 +93,21 @@ def print_balance(rows):
         print(line)
 
 
+def print_spares(spares, args):
+    """The spare registers with a tied clock, grouped by the copy or the top that holds them."""
+    groups = {}
+    for name in sorted(spares):
+        holder, _, leaf = name.rpartition("/")
+        groups.setdefault(holder or args.top, []).append(leaf)
+    same = {}
+    for holder, leaves in groups.items():
+        same.setdefault(tuple(leaves), []).append(holder)
+    print(f"flat: {len(spares)} spare registers with a tied clock, left out of the timing, the same in every session:")
+    for leaves, holders in same.items():
+        where = holders[0] if len(holders) == 1 else f"{', '.join(holders)}, each"
+        print(f"  {where} {len(leaves)}: {' '.join(leaves)}")
+
+
 def main():
     args = parse_arguments()
     if not args.timer or "{script}" not in args.timer:
@@ -132,6 +148,7 @@ def main():
     rows = []
     balance = []
     problems = []
+    spares = None
     for mode, corner, environment in sessions:
         log = os.path.join(args.out, f"{mode}_{corner}.log")
         command = args.timer.format(script=SCRIPT)
@@ -156,6 +173,12 @@ def main():
             continue
         setup, hold = float(found[0][2]), float(found[0][3])
         rows.append((mode, corner, setup, hold))
+        listed = {name for line_mode, line_corner, name in SPARE.findall(text) if (line_mode, line_corner) == (mode, corner)}
+        if spares is None:
+            spares = listed
+        elif listed != spares:
+            problems.append(f"{mode} {corner}: {len(listed)} spare registers with a tied clock, "
+                            f"{len(spares)} in the sessions before")
         if setup < 0 or hold < 0:
             problems.append(f"{mode} {corner}: negative slack, setup {setup:.1f} ps, hold {hold:.1f} ps")
         elif status != 0 or errors:
@@ -166,6 +189,8 @@ def main():
         print(f"{mode:<6} {corner:<6} {'-' if setup is None else f'{setup:.1f}':>10} {'-' if hold is None else f'{hold:.1f}':>10}")
     if args.balance is not None:
         print_balance(balance)
+    if spares:
+        print_spares(spares, args)
     label = "DRY RUN, not a sign-off result: " if args.dry_run else ""
     if problems:
         raise CheckError(label + "\n  " + "\n  ".join(problems))
@@ -173,7 +198,8 @@ def main():
         print(f"flat: {label}{len(rows)} sessions with no negative slack")
         sys.exit(2)
     balanced = f", every copy's clocks within {args.balance:g} ps of the top's" if args.balance is not None else ""
-    print(f"flat: PASS, {len(rows)} sessions with no negative slack{balanced}")
+    apart = f"; {len(spares)} spare registers with a tied clock apart" if spares else ""
+    print(f"flat: PASS, {len(rows)} sessions with no negative slack{balanced}{apart}")
 
 
 if __name__ == "__main__":

@@ -156,15 +156,76 @@ foreach memory {fakeram_256x128 fakeregfile_128x64} {
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$memory]
 }
 
-# registers that no clock reaches would drop out of the result unseen
-set registers [all_registers -cells]
-set clocked [all_registers -cells -clock [all_clocks]]
-with_output_to_variable unclocked { check_setup -verbose -no_clock }
-if {[llength $clocked] != [llength $registers] || [regexp -nocase {no clock|unclocked} $unclocked]} {
-  puts $unclocked
-  stop "[expr {[llength $registers] - [llength $clocked]}] of [llength $registers] registers have no clock in $mode mode"
+# Registers that no clock reaches would drop out of the result unseen. Spare registers (spare_* in
+# the top or in a copy) must instead have their clock pin tied to a tie cell or a netlist constant,
+# and they are listed apart.
+proc spare_register {name copies} {
+  set parts [split $name /]
+  if {[llength $parts] == 2 && [lindex $parts 0] in $copies} { set parts [lrange $parts 1 end] }
+  expr {[llength $parts] == 1 && [string match spare_* [lindex $parts 0]]}
 }
-puts "flat: [llength $registers] registers, every one clocked"
+
+proc tied_clock {cell} {
+  set pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  if {![llength $pins]} { return 0 }
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [sta::pin_sim_logic_value $pin] ni {0 1}} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[get_property [get_property $driver liberty_port] function] ni {0 1}} { return 0 }
+    }
+  }
+  return 1
+}
+
+set registers [all_registers -cells]
+set clocked [dict create]
+foreach cell [all_registers -cells -clock [all_clocks]] { dict set clocked [get_full_name $cell] 1 }
+set spares [dict create]
+set live_spares {}
+set others 0
+set unclocked_others 0
+foreach cell $registers {
+  set name [get_full_name $cell]
+  if {[spare_register $name $copy_names]} {
+    if {[dict exists $clocked $name] || ![tied_clock $cell]} {
+      lappend live_spares $name
+    } else {
+      dict set spares $name 1
+    }
+    continue
+  }
+  incr others
+  if {![dict exists $clocked $name]} { incr unclocked_others }
+}
+if {[llength $live_spares]} {
+  stop "[llength $live_spares] spare registers have a clock pin that is not tied in $mode mode: [lrange [lsort $live_spares] 0 9]"
+}
+
+# check_setup lists the tied spares' clock pins too, and nothing else may stand in its report
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set listed_elsewhere 0
+foreach line [split $unclocked "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s+(\S+)/[^/\s]+\s*$} $line -> instance] && [dict exists $spares $instance]} continue
+  if {[regexp {There are (\d+) unclocked} $line -> count] && $count == [dict size $spares]} continue
+  set listed_elsewhere 1
+}
+if {$unclocked_others || ([regexp -nocase {no clock|unclocked} $unclocked] && $listed_elsewhere)} {
+  puts $unclocked
+  stop "$unclocked_others of $others registers have no clock in $mode mode"
+}
+if {![dict size $spares]} {
+  puts "flat: $others registers, every one clocked"
+} else {
+  set file [open [file join $report_dir spare_registers_${mode}_${corner}.txt] w]
+  foreach name [lsort [dict keys $spares]] {
+    puts "FLAT SPARE $mode $corner $name"
+    puts $file $name
+  }
+  close $file
+  puts "flat: $others registers, every one clocked; [dict size $spares] spare registers with a tied clock apart"
+}
 
 # reports
 set prefix [file join $report_dir ${mode}_${corner}]

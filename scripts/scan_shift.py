@@ -16,6 +16,9 @@ PATTERN_BITS = 96
 # cells that a scan path may pass, and whether they invert
 PASSING = [(re.compile(r"^(BUF|HB)"), 0), (re.compile(r"^(INV|CKINV)"), 1)]
 SCAN_FLOP = re.compile(r"^SDFH")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+# spare registers, which stand off the chains with their clock pin tied
+SPARE = re.compile(r"^spare_")
 
 
 def parse_arguments():
@@ -187,6 +190,26 @@ def compare(scan_out, found, listed):
     return problems
 
 
+def spare_registers(tracer, rows):
+    """The level's spare registers with a tied clock, or an error naming those that are not so."""
+    chained = {flop for _, found in rows for flop in found["top_flops"]}
+    tied, live = [], []
+    for name, (cell, connections) in tracer.instances.items():
+        if not SCAN_FLOP.match(cell) or not SPARE.match(plain_name(name)):
+            continue
+        bits = connections.get("CLK", [])
+        net = bits[0] if len(bits) == 1 else None
+        while net in tracer.alias:
+            net = tracer.alias[net]
+        drivers = tracer.drivers.get(net, []) if net else []
+        constant = net in ("1'b0", "1'b1") or \
+            (len(drivers) == 1 and TIE_CELL.match(tracer.instances[drivers[0][0]][0]) is not None)
+        (tied if constant and plain_name(name) not in chained else live).append(plain_name(name))
+    if live:
+        raise CheckError(f"{len(live)} spare registers with a clock that is not tied or on a chain: {', '.join(sorted(live)[:6])}")
+    return sorted(tied)
+
+
 def wrapper(path, module, clocks):
     """scan_dut: the level with both clocks on one shift clock and every other input at 0."""
     scan_size = module.ranges.get("scan_out")
@@ -290,6 +313,9 @@ def main():
             problems.append(f"the chain table lists scan_out[{bit}], which the netlist lacks")
     if problems:
         raise CheckError("the netlist's chains differ from the table:\n  " + "\n  ".join(problems))
+    spares = spare_registers(tracer, rows)
+    if spares:
+        print(f"scan: {len(spares)} spare registers of {args.level} with a tied clock, on no chain: {' '.join(spares)}")
 
     # bench files
     table = os.path.join(args.out, "chains.txt")
