@@ -188,3 +188,21 @@ handoff-2.1: $(R21_TOP)/abstract/stamp $(R21_TOP_REVB)/abstract/stamp $(R21_CHAN
 	done
 
 handoff: handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
+
+# ---- pictures of release 2.1's finished layouts, the spare clusters boxed and labelled
+
+.PHONY: r21-pictures
+
+# The partition's cells show at 800 pixels. The tops' cells are under a pixel at 1400, so their signal
+# wires on M1 to M3 show where the logic lies.
+r21-pictures:
+	@for level in iqe_channel iqe_top iqe_top_revb; do \
+	  folder=$(R21)/$$level/finish; \
+	  [ -f $$folder/finish.def ] || { echo "r21-pictures: no $$folder/finish.def, make r21-gds first"; exit 1; }; \
+	  if [ $$level = iqe_channel ]; then width=800; blocks=; layers=; \
+	  else width=1400; blocks=$(R21_CHANNEL)/abstract/iqe_channel.lef; layers="M1 M2 M3"; fi; \
+	  DEF=$$folder/finish.def IMAGE=$$folder/spares.png WIDTH=$$width BLOCK_LEFS="$$blocks" WIRE_LAYERS="$$layers" \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/r21/picture.tcl > $$folder/spares_picture.log 2>&1 \
+	    || { tail -n 20 $$folder/spares_picture.log; exit 1; }; \
+	  grep '^spares picture:' $$folder/spares_picture.log; \
+	done
