@@ -47,6 +47,22 @@ iqe_channel_r2,setup_slack_ns,0.049945
 iqe_channel_r2,synth_cells,15928
 iqe_channel_r2,timed_endpoints,12728
 iqe_channel_r2,wire_length_um,92684.4
+iqe_channel_r21,bench_cycles,4520
+iqe_channel_r21,bench_latency_cycles,18
+iqe_channel_r21,bench_throughput_gsps,16
+iqe_channel_r21,cell_area_um2,2743.9
+iqe_channel_r21,core_area_um2,6226.13
+iqe_channel_r21,die_area_um2,6573.48
+iqe_channel_r21,excepted_endpoints,612
+iqe_channel_r21,exceptions,13
+iqe_channel_r21,hold_slack_ns,0.010694
+iqe_channel_r21,max_delays_ns,1
+iqe_channel_r21,period_ns,1
+iqe_channel_r21,power_mw,23.7261
+iqe_channel_r21,setup_slack_ns,0.049017
+iqe_channel_r21,synth_cells,15928
+iqe_channel_r21,timed_endpoints,12728
+iqe_channel_r21,wire_length_um,92880.5
 iqe_top,bench_cycles,4520
 iqe_top,bench_latency_cycles,18
 iqe_top,bench_throughput_gsps,16
@@ -95,6 +111,22 @@ iqe_top_r2,setup_slack_ns,0.037442
 iqe_top_r2,synth_cells,11722
 iqe_top_r2,timed_endpoints,23203
 iqe_top_r2,wire_length_um,345477
+iqe_top_r21,bench_cycles,4520
+iqe_top_r21,bench_latency_cycles,18
+iqe_top_r21,bench_throughput_gsps,16
+iqe_top_r21,cell_area_um2,3259.2
+iqe_top_r21,core_area_um2,89360.1
+iqe_top_r21,die_area_um2,90731
+iqe_top_r21,excepted_endpoints,304
+iqe_top_r21,exceptions,13
+iqe_top_r21,hold_slack_ns,0.007979
+iqe_top_r21,max_delays_ns,1
+iqe_top_r21,period_ns,1
+iqe_top_r21,power_mw,206.103
+iqe_top_r21,setup_slack_ns,0.052589
+iqe_top_r21,synth_cells,11722
+iqe_top_r21,timed_endpoints,23203
+iqe_top_r21,wire_length_um,345757
 iqe_top_revb,bench_cycles,4520
 iqe_top_revb,bench_latency_cycles,18
 iqe_top_revb,bench_throughput_gsps,16
@@ -143,3 +175,19 @@ iqe_top_revb_r2,setup_slack_ns,0.049282
 iqe_top_revb_r2,synth_cells,11722
 iqe_top_revb_r2,timed_endpoints,23203
 iqe_top_revb_r2,wire_length_um,340048
+iqe_top_revb_r21,bench_cycles,4520
+iqe_top_revb_r21,bench_latency_cycles,18
+iqe_top_revb_r21,bench_throughput_gsps,16
+iqe_top_revb_r21,cell_area_um2,3232.71
+iqe_top_revb_r21,core_area_um2,89360.1
+iqe_top_revb_r21,die_area_um2,90731
+iqe_top_revb_r21,excepted_endpoints,304
+iqe_top_revb_r21,exceptions,13
+iqe_top_revb_r21,hold_slack_ns,0.008827
+iqe_top_revb_r21,max_delays_ns,1
+iqe_top_revb_r21,period_ns,1
+iqe_top_revb_r21,power_mw,206.021
+iqe_top_revb_r21,setup_slack_ns,0.049281
+iqe_top_revb_r21,synth_cells,11722
+iqe_top_revb_r21,timed_endpoints,23203
+iqe_top_revb_r21,wire_length_um,340303

@@ -83,6 +83,9 @@ R21_SPARES_iqe_channel := --clusters 26 --max-distance 14
 R21_SPARES_iqe_top := --clusters 47 --max-distance 28
 R21_SPARES_iqe_top_revb := --clusters 44 --max-distance 28 --keep-out 233.5 95.58 283.5 119.61
 
+# Revision A's trimmed sequencer inputs, whose worst slacks flat timing reports on their own
+R21_ENDPOINTS_iqe_top := --endpoints 'u_load_pipe_*.stage1_index*/D'
+
 # $(call r21_top_checks,FOLDER,STRIP): release 2.0's checks of one top revision on release 2.1's
 # layouts, and the spare check
 r21_top_checks = status=0; \
@@ -93,7 +96,7 @@ r21_top_checks = status=0; \
 	  --block-netlist $(R21_CHANNEL_FINAL) $(CHECK_CELLS) --out $(R21_CHECKS)/reset --simulator '$(GATE_SIMULATION)' || status=1; \
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(SIGNOFF_RUNS)/$(1)_r21/layout/final.v --block-netlist $(R21_CHANNEL_FINAL) \
 	  --top-parasitics $(SIGNOFF_RUNS)/$(1)_r21/parasitics --block-parasitics $(SIGNOFF_RUNS)/iqe_channel_r21/parasitics \
-	  --corners SS FF --modes func shift --timer '$(FLAT_TIMER)' --balance $(R2_BALANCE_LIMIT) \
+	  --corners SS FF --modes func shift --timer '$(FLAT_TIMER)' --balance $(R2_BALANCE_LIMIT) $(R21_ENDPOINTS_$(1)) \
 	  --out $(R21_CHECKS)/flat_timing_$(1) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R21)/$(1)/finish/finish.def --settings flow/$(1)_r2.tcl \
 	  --level iqe_top --floorplan $(R2)/$(1)/floorplan/floorplan.json --chains $(R2)/$(1)/scan/chains.json \

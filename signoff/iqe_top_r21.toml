@@ -85,9 +85,15 @@ max = 92000
 [frozen]
 start = "build/r2/iqe_top/finish/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "release 2.1 adds spare-cell clusters in space that fillers held in release 2.0, each with its inputs on tie cells and its outputs open, and leaves every other cell, pin and clock of release 2.0 in place; the spare registers are new registers with their clock tied low, which logic and clock_tree report"
-# spare registers of the 47 clusters, SDFHx1 with D, SI, SE and CLK on the cluster's tie-low net
-except = ["spare_c*_reg"]
+reason = "release 2.1 adds spare-cell clusters in space that fillers held in release 2.0, each with its inputs on tie cells and its outputs open, and takes out or makes smaller five hold cells on the sequencer inputs whose padding the sign-off does not need; every other cell, pin and clock of release 2.0 stays in place. The spare registers are new registers with their clock tied low, which logic and clock_tree report, and the two hold cells taken out are removed cells, which placement reports"
+except = [
+  # spare registers of the 47 clusters, SDFHx1 with D, SI, SE and CLK on the cluster's tie-low net
+  "spare_c*_reg",
+  # HB1 between prof_index[1] and u_load_pipe_5.stage1_index[1], taken out by the hold trim
+  "hold18994",
+  # HB1 between prof_index[7] and u_load_pipe_5.stage1_index[7], taken out by the hold trim
+  "hold19173",
+]
 
 # 47 clusters of eight spares and two tie cells (specification, release 2.1)
 [[goal]]
