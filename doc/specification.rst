@@ -539,3 +539,37 @@ unclocked or off a chain. ``scripts/check_spares.py`` reads each final DEF
 and reports every cluster's count and mix, the largest register-to-cluster
 distance against the held figure, and any spare input that is not on a tie
 net.
+
+Revision A's hold padding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 revision A's worst setup path ran from the sequencer's
+``prof_index`` pins to the load pipelines' first register, at +37.4 ps,
+with up to seven hold cells (about 280 ps at SS) in each path. Sign-off
+read those ends at +30.8 ps of hold or more at FF, where 8 ps is needed.
+The flow read the need right, but two of its hold repairs padded beyond it
+(r23). The tree stage found these ends failing by 10 to 35 ps, padded the
+branch to pipelines 3 and 4 first and then the trunk that all eight share,
+so those two got both. The route stage then found no failing end, but a
+repair at a margin of exactly zero still pads every end that it judges
+narrow, up to the 25 ps of setup margin that bounds it, and it added three
+more cells on the same trunk.
+
+Release 2.1 takes out or makes smaller only the cells that sign-off does
+not need. ``flow/r21/hold.tcl`` works on the extracted routes, worst end
+first. For each hold cell above that end it tries every smaller hold cell
+that fits the same place, and the cell's removal, times each trial, and
+keeps the change nearest the end that brings it to 50 ps of setup at SS
+while every end of the same pin keeps 15 ps of hold at FF. The flow reads
+these ends up to 2.6 ps more optimistic in hold and up to 5 ps more
+pessimistic in setup than sign-off, so its aim and floor stand clear of
+the required 45 ps and 8 ps. It made five changes: two HB1 cells taken out
+and three cells one size smaller.
+
+A later relayout avoids the excess by giving the tree and route stages'
+hold repair a margin just below zero (for example -0.1 ps), which ends the
+padding of ends that already meet hold, and by running such a trim after
+the ECO's own repair. Tried on release 2.0's route stage, this put in 8
+hold cells instead of 2,196 and left these ends at +83.5 ps of setup, but
+the top's worst hold at FF fell from +8.0 to +6.5 ps, so the ECO's hold
+margin must then be checked as well.
