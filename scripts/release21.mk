@@ -143,6 +143,8 @@ signoff-2.1: r21-gds
 	echo "signoff-2.1: PASS, every level of release 2.1 and every own check"
 
 # every release, each to the end whatever the others gave
+.PHONY: signoff
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
