@@ -8,7 +8,8 @@ a figure that the stage reached does not have yet. The RTL is frozen at
 commit 9901c70; a later change to it needs a reason from a report, a review
 or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
-release 2.0 lays out release 1.1's sources again (r16 to r22). Each row names the
+release 2.0 lays out release 1.1's sources again (r16 to r22), and
+release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -375,3 +376,27 @@ work tree that was never committed, and its record says what it held.
      - \-
      - 6,574 die, 90,731 box
      - r22_release_2_0_signed_off.rst
+   * - r23
+     - 5c73da4
+     - iqe_top (A)
+     - release 2.1: cause of revision A's hold padding at the sequencer inputs found in the tree and route stages' repair; five hold cells trimmed in the ECO; whole sign-off
+     - +52.6 (top), +49.0 (flat); 64 index ends +55.0
+     - 0
+     - +8.0 (top, flat); 64 index ends +30.6
+     - 0
+     - 0
+     - 24,382
+     - 90,731 box
+     - r23_release_2_1_hold_padding.rst
+   * - r24
+     - 4c39e50
+     - all levels
+     - release 2.1: spare clusters (26, 47, 44) on release 2.0's routed layouts, clock wires held; three whole sign-offs SIGNOFF PASS; make checks-2.1 passes
+     - +49.0, +52.6, +49.3; +49.0, +49.0 (flat)
+     - 0
+     - +10.7, +8.0, +8.8
+     - 0
+     - 0
+     - 18,993 / 24,382 / 23,991
+     - 6,574 die, 90,731 box
+     - r24_release_2_1_spares.rst
