@@ -3,15 +3,14 @@ Hand-off folder
 
 Chip integration receives one folder for each release and outline
 revision of the top, ``build/handoff/RELEASE/A`` and
-``build/handoff/RELEASE/B`` for releases 1.0, 1.1 and 2.0. Each holds the top
+``build/handoff/RELEASE/B`` for releases 1.0, 1.1, 2.0 and 2.1. Each holds the top
 and the partition as the sign-off judged them, so the chip can place the
 top as a hard block, time it and merge its GDS. The partition's files are
 the same in both folders of a release, since both revisions hold the same
-partition. Release 1.1 is the one to build into a chip; what it and
-release 2.0 change is given at the end of this page.
+partition. What each release after 1.0 changes is given at the end of this page.
 
 ``make handoff`` writes every release (``make handoff-1.0``, ``make
-handoff-1.1`` and ``make handoff-2.0`` write one). For release 1.0 it writes the abstracts of the
+handoff-1.1``, ``make handoff-2.0`` and ``make handoff-2.1`` write one). For release 1.0 it writes the abstracts of the
 top (``make top-abstract``, and ``make top-revb-abstract`` once revision B
 is finished), checks that every pin of each abstract can be reached,
 writes the constraints of each mode and corner and checks them against
@@ -24,7 +23,8 @@ if any built file that the run read (DEF, GDS, the partition's abstract)
 has changed since. The sign-off runs of revision A
 are ``build/signoff/iqe_channel`` and ``build/signoff/iqe_top``, and that
 of revision B's top is ``build/signoff/iqe_top_revb``; release 1.1's runs
-have the same names with ``_eco``, and release 2.0's with ``_r2``. Each folder is finally read back
+have the same names with ``_eco``, release 2.0's with ``_r2`` and release
+2.1's with ``_r21``. Each folder is finally read back
 against its manifest.
 
 Contents
@@ -235,3 +235,27 @@ keep release 1.x's width and pitch; its M6 straps below them are new.
 Release 2.0 is signed off at every level and in every own check (r21,
 r22), and its folders' manifests name the three sign-off runs, all
 ``PASS``.
+
+What release 2.1 changes
+------------------------
+
+``make handoff-2.1`` writes ``build/handoff/2.1/A`` and ``B`` from
+``build/r21`` and the runs ``iqe_channel_r21``, ``iqe_top_r21`` and
+``iqe_top_revb_r21``. Each folder holds one more table,
+``spares/LEVEL.csv``: every spare cell of the level (instance, cell,
+cluster, the lower-left corner in um and the orientation), read from the
+level's final DEF. The partition's table is in the partition's own frame;
+each of its eight instances holds the same spares. Compared with release
+2.0's folder of the same revision:
+
+==========================================  ====================================================
+Files                                       Release 2.1
+==========================================  ====================================================
+``lef/*``, ``pins/*``                       the same bytes
+``gds/*``, ``netlist/*``, ``spef/*``        changed: the spares, their tie nets and, at revision
+                                            A's top, the trimmed hold cells
+``lib/*``, ``sdc/*``                        written again from the new layouts
+                                            (doc/integration.rst, Release 2.1)
+``spares/*``                                new
+``runs/*``, ``doc/*``, ``MANIFEST``         the records and notes of the release
+==========================================  ====================================================

@@ -218,3 +218,46 @@ the chip 0.90% (release 1.1: 1.63%, leaving 0.87%). The top's M6 supply straps a
 
 Release 2.0 is signed off at every level and in every own check, in both
 revisions (r21, r22), and ``make handoff`` writes both revisions' folders.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells at both levels, made as an ECO
+on its routed layouts, and with part of revision A's hold padding at the
+sequencer inputs taken out. For the chip it is a drop-in replacement of
+release 2.0: the outline, every pin, both levels' LEF and the function
+stay as they are.
+
+==================================  ==========================================================
+Item                                Release 2.1 against release 2.0
+==================================  ==========================================================
+Outline, pins, pin order, LEF       unchanged at both levels (byte for byte)
+Placement of existing cells         unchanged; revision A's top loses two hold cells and
+                                    makes three smaller
+Clock trees                         the same cells and sinks; four clock nets took a short new
+                                    piece of wire beside a spare (r24)
+Spare cells                         26 clusters in each partition, 47 at revision A's top and
+                                    44 at revision B's, ten cells each; listed in the hand-off
+GDS, netlists, SPEF                 changed, with the spares and their tie nets
+Partition's Liberty views           written again; at equal table points they move by 0.9 ps
+                                    at most
+Top's Liberty views                 revision A's ``prof_*`` setup and hold entries move by up
+                                    to 26 ps (SS) with the trimmed padding, the rest by 1 ps at
+                                    most; revision B's by 0.9 ps at most
+Setup at SS, top                    +52.6 ps (A, was +37.4), +49.3 ps (B)
+Hold at FF, power, static drop      unchanged: +8.0 and +8.8 ps, 206.1 mW, 1.13% at the top
+==================================  ==========================================================
+
+A cluster holds one each of SDFHx1, NAND2x1, NOR2x1, INVx1, BUFx2, AOI21x1,
+OAI21x1 and XOR2x1, with TIEHIx1 and TIELOx1 holding every input
+(specification, Release 2.1). A metal fix cuts a spare's input off its
+tie net and joins it to the signal, and takes the spare's open output to
+the load. The spare register's clock, scan enable and scan input are tied
+low, so a fix that uses it must bring a clock leaf to its pin, and
+the scan chains do not pass through it. Every register of a level has a
+complete cluster within 14 um in the partition and 28 um at the tops. The
+spares add no switching power; their leakage is within the rounding of the
+power figure.
+
+Release 2.1's three sign-offs end in ``SIGNOFF PASS``, with every own check
+passing in both revisions (r24).

@@ -26,7 +26,7 @@ Clocks                     ``clk_dsp`` 1.0 ns, ``clk_ring`` 10 ns, asynchronous
 Modes                      ``func``, ``shift`` (both clocks at 10 ns)
 Resets                     ``rst_dsp_n``, ``rst_ring_n``, active low, asynchronous at the top
 Filter size                ``iqe_pkg::TAPS``, taps per real FIR (2 or 3)
-Sign-off configurations    signoff/iqe_channel.toml, signoff/iqe_top.toml, signoff/iqe_top_revb.toml (release 1.0); the same names with ``_eco`` (release 1.1) and ``_r2`` (release 2.0)
+Sign-off configurations    signoff/iqe_channel.toml, signoff/iqe_top.toml, signoff/iqe_top_revb.toml (release 1.0); the same names with ``_eco`` (release 1.1), ``_r2`` (release 2.0) and ``_r21`` (release 2.1)
 =========================  ==============================================
 
 Data path
