@@ -363,7 +363,7 @@ runs/.
        reason stands in the table's one reason, with a comment above each
        entry, and a goal on cells_added holds the spare and tie count.
      - [frozen] and the cells_added goal in the three release 2.1
-       sign-offs.
+       sign-offs (r24).
    * - S2
      - A spare register with a tied clock passes the sign-off, but the
        project's flat timing fails every mode on an unclocked register, and
@@ -374,7 +374,7 @@ runs/.
        by name and count, and still fail on any other register that is
        unclocked or off a chain.
      - Flat timing and floorplan checks of release 2.1, both modes and
-       revisions.
+       revisions (r24).
    * - S3
      - A hold floor of +8.0 ps set in flat timing alone leaves about +6 ps in
        the top's own sign-off, which counts input delays from the mean of
@@ -383,7 +383,8 @@ runs/.
      - serious
      - The +8.0 ps floor holds in revision A's own sign-off in both modes
        and in flat timing.
-     - Revision A's release 2.1 sign-off and flat timing at FF.
+     - Revision A's release 2.1 sign-off and flat timing at FF: the 64
+       trimmed ends hold by +30.6 and +32.3 ps (r23).
    * - S4
      - "No setup below release 2.0's" and "balance as before" had no
        tolerance, while the ECO router moves clock wires next to the nets
@@ -394,7 +395,8 @@ runs/.
        2.0's at each level; clock wires are held where the router allows,
        and the count of rerouted clock nets is recorded; the balance is
        measured again against its 10 ps limit.
-     - Release 2.1's sign-offs and flat balance figure.
+     - Release 2.1's sign-offs and flat balance figure: 1, 3 and 0 clock
+       nets rerouted, balance 8.0 and 8.9 ps as in release 2.0 (r24).
    * - S5
      - Release 2.0's finish step run again on its finished database would
        extend each notch pin a second time, spares in revision B's spine at
@@ -405,4 +407,4 @@ runs/.
      - Each ECO starts from the database before fill and pin extension, no
        cluster stands in revision B's spine at the notch corner, and CI
        validates the three configurations.
-     - [frozen] pins, revision B's routing, CI.
+     - [frozen] pins, revision B's routing (r24), CI.
