@@ -259,5 +259,6 @@ complete cluster within 14 um in the partition and 28 um at the tops. The
 spares add no switching power; their leakage is within the rounding of the
 power figure.
 
-Release 2.1's three sign-offs end in ``SIGNOFF PASS``, with every own check
-passing in both revisions (r24).
+Release 2.1 is signed off: its three sign-offs end in ``SIGNOFF PASS``,
+with every own check passing in both revisions (r24), and a clean clone of
+its release commit repeats them (r25).

@@ -400,3 +400,15 @@ work tree that was never committed, and its record says what it held.
      - 18,993 / 24,382 / 23,991
      - 6,574 die, 90,731 box
      - r24_release_2_1_spares.rst
+   * - r25
+     - cdbd396
+     - all levels
+     - make signoff, clean clone, releases 1.0, 1.1, 2.0 and 2.1: twelve SIGNOFF PASS, every own check passing, 22 DEF and GDS files byte-identical to the working build; make handoff-2.1: release 2.1 signed off
+     - +49.0, +52.6, +49.3 (2.1)
+     - 0
+     - +10.7, +8.0, +8.8 (2.1)
+     - 0
+     - 0
+     - \-
+     - 6,574 die, 90,731 box
+     - r25_release_2_1_clean_clone.rst
