@@ -254,6 +254,19 @@ P12 after an edge is P11's pair and valid bit if EN was 1 before the edge
 and P11's valid bit is 1; otherwise it is the zero word with valid 0. The
 output data is therefore zero in every cycle in which ``out_tvalid`` is 0.
 
+From release 2.2 the channel can deliver offset binary samples. Let FMTD be
+the channel's clk_dsp copy of its FMT bit. When P12 takes a valid pair, bits
+11, 23, 35 and 47 of the word are inverted if FMTD was 1 before the edge, so
+each of the four samples reads as offset binary (0 gives 0x800, -2047 gives
+0x001, +2047 gives 0xFFF). A word with valid 0 stays zero whatever FMTD is,
+because the DAC lane takes data only with valid. With the rotator's floor at
+-2047, no valid sample is ever 0x000 in offset binary. Before release 2.2
+the samples are always two's complement.
+
+A CTRL write whose transfer copies at edge d3 (see `Register transfers
+between clocks`_) changes EN and FMTD together at d3. P12 after edge d3 + 1
+is the first word that the new FMTD formats.
+
 While EN is 0, the valid bits of P2 to P11 are cleared at every edge, so no
 pair taken before a disable is ever delivered as valid after the channel is
 enabled again. The output register and the valid bits run on the free
@@ -472,11 +485,17 @@ Address  Name      Access  Reset  Function
 0x05     GAIN      RW      0x00   G in bits 2:0; sends the settings
 0x06     NOISE     RW      0x00   NE in bit 0; sends the settings
 0x07     STATUS    R       \-     bit 1 DSPRST, bit 2 XFER
+0x08     REVISION  R       0x22   Metal revision, from release 2.2: major in bits 7:4, minor in bits 3:0
 =======  ========  ======  =====  ==========================================
 
 Bits that a register does not hold read as 0. Writes to FREQ0 to FREQ2
 only stage the new offset, so that the 32-bit offset changes in one step
 when FREQ3 is written.
+
+REVISION reads 0x22 in release 2.2. In releases 1.0 to 2.1 address 0x08 is
+not listed and reads 0, so software tells the releases apart by reading it.
+A write to REVISION is ignored without REFUSED, as for STATUS. Addresses
+0x09 to 0xFF stay unlisted and read 0 (0x10 and 0x18 included).
 
 Channel node registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,7 +504,7 @@ Channel node registers (nodes 1 to 8)
 Address        Name         Access  Reset  Function
 =============  ===========  ======  =====  ====================================
 0x00           DELAY        RW      0x00   Delay D in samples, 0 to 255; sends the settings
-0x01           CTRL         RW      0x00   bit 0 ENABLE; sends the settings
+0x01           CTRL         RW      0x00   bit 0 ENABLE, bit 1 FMT (from release 2.2); sends the settings
 0x02           PROF_ADDR    RW      0x00   Profile to write; refused while BUSY
 0x03           COMMIT       W       \-     Any write commits the buffer; refused while BUSY or DSPRST; reads 0
 0x04           STATUS       R       \-     bit 0 BUSY, bit 1 DSPRST, bit 2 XFER
@@ -500,6 +519,10 @@ STATUS bits:
 * DSPRST: the clk_dsp end of the node's crossings is in reset.
 * XFER: a settings transfer is in flight or pending.
 
+* FMT (release 2.2): 1 selects offset binary output samples, 0 two's
+  complement (see `Output`_). Before release 2.2 bit 1 of CTRL is not held,
+  reads 0, and a write of it is ignored.
+
 Reads return the clk_ring registers, so a read during a transfer returns
 the new value.
 
@@ -508,7 +531,7 @@ Register transfers between clocks
 
 Each node keeps its settings in clk_ring registers, and the clk_dsp logic
 uses copies. Three transfers cross from clk_ring to clk_dsp: the channel
-settings (DELAY and ENABLE), the channel's profile write (PROF_ADDR and the
+settings (DELAY, ENABLE and, from release 2.2, FMT), the channel's profile write (PROF_ADDR and the
 128-bit buffer), and the master's settings (OFF, K, G, NE). Each has a
 request toggle REQ in clk_ring and an acknowledge toggle ACK in clk_dsp.
 The data stays in the clk_ring registers. The clk_dsp side copies it three
@@ -564,7 +587,7 @@ boundary.
 =====================  ==========  ============================================
 Reset                  Clock       Clears
 =====================  ==========  ============================================
-rst_dsp_n              clk_dsp     Data path, coefficients, EN and DELAY copies, generator and its settings copy, input, output and strobe pipelines
+rst_dsp_n              clk_dsp     Data path, coefficients, EN, FMTD and DELAY copies, generator and its settings copy, input, output and strobe pipelines
 rst_ring_n             clk_ring    Every ring register, frame counters, BUSY and pending flags
 cross, clk_dsp end     clk_dsp     The pending write of the profile holding register
 cross, clk_ring end    clk_ring    REQ, ACK synchronizers, XFER, and through UP the clk_dsp end's S1 to S3 and ACK
@@ -590,12 +613,17 @@ channel whose BUSY bit was set sends its profile write again, so a committed
 write survives a clk_dsp reset, and a write that was never committed never
 reaches the memory. The profile memory keeps its contents, but the active
 and shadow sets are zero until the next load.
+FMT behaves as ENABLE does: FMTD is 0 from the reset on, FMT keeps its
+value, and the transfer at the reset's end brings FMTD back to FMT, so a
+channel that was enabled with FMT = 1 resumes in offset binary.
 
 A clk_ring reset alone returns every ring register to its reset value,
 clears BUSY and any transfer in flight, and abandons a profile write that
 has not reached the memory. When it ends, each node sends its settings,
 which are now the reset values, so every channel is disabled and the
 generator returns to its defaults. The clk_dsp logic runs on until then.
+FMT returns to 0 with the other ring registers, while FMTD keeps its value
+and valid words keep their format until that transfer copies FMT = 0.
 
 Both resets together clear everything above.
 

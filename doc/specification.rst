@@ -448,7 +448,7 @@ sample, sequencer, ring and scan inputs, without release 1.x's 15 ps margin.
 The sign-off constraints are the same for both releases.
 
 Release 2.1: spare cells and revision A's hold padding
------------------------------------------------------
+------------------------------------------------------
 
 Release 2.1 is an ECO on release 2.0's routed databases, at the partition and
 at both tops. It adds spare cells, so that a functional fix found after the
@@ -573,3 +573,220 @@ the ECO's own repair. Tried on release 2.0's route stage, this put in 8
 hold cells instead of 2,196 and left these ends at +83.5 ps of setup, but
 the top's worst hold at FF fell from +8.0 to +6.5 ps, so the ECO's hold
 margin must then be checked as well.
+
+Release 2.2: output format and revision register in metal
+---------------------------------------------------------
+
+Release 2.2 adds two functions after the base masks: CTRL bit 1 FMT, which
+turns a channel's output samples into offset binary for the DAC lane, and the
+ring master's read-only REVISION register at 0x08, which reads 0x22. The
+interface specification gives both. They are made from release 2.1's spare
+cells alone, joined in metal and vias, at the partition and at both tops.
+Every cell of release 2.1 keeps its master and place, fill included, and no
+pin, port or clock tree cell changes. Each level's change is one stage,
+``flow/r22/eco.tcl``, on release 2.1's finished database of that level and
+revision (after fill and notch-pin extension). It reads the rows of
+``flow/r22/plan.tcl``, each of which moves one pin onto a net, routes the
+nets whose pins changed while every other net's wires are held, and writes
+the level's final views and the list of used spares (``used_spares.csv``).
+
+FMT in the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch (``eco/r22/rtl.patch``) adds the register ``format`` beside
+``enable`` in the ring node and its copy beside ``enable`` on the settings
+gate's clock, and inverts bits 11, 23, 35 and 47 of the output register's
+next value while the copy is 1. Since ``out_tdata`` already takes zero when
+the pair is not delivered, the inversion is made on the rotator's sign bits
+ahead of the AND that the output register's next value holds, so invalid
+words stay zero.
+
+Each used register has no reset pin, so its reset comes through D, and the
+scan multiplexer serves as a load enable where one is needed. Names are
+those of release 2.1's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Register
+     - Next state, reset first
+     - Cells
+   * - FMT (clk_ring)
+     - 0 if ring reset; ``in_data[1]`` if a CTRL write is accepted; else FMT
+     - ``spare_c14_reg`` on ``clknet_leaf_6_clk_ring`` (``u_ring_node.enable``'s
+       leaf). SE = load and out of reset, ``spare_c14_nor2`` from ``_18224_``
+       (neither load nor reset) and ``net555`` (ring reset). SI = ``net681``
+       (``ring_in_data[1]`` after its input buffers). D = FMT and out of reset,
+       ``spare_c14_aoi21`` as a NOR of QN and ``net555``
+   * - FMTD (clk_dsp, settings gate's clock)
+     - 0 if clk_dsp reset; else FMT, at each edge of the settings gate's clock
+     - ``spare_c09_reg`` on ``clknet_0__02636_``, the settings gate's clock.
+       D = FMT and out of reset, ``spare_c09_nor2`` from FMT's QN and
+       ``net199`` (clk_dsp reset). SE and SI stay on their tie net
+
+SE is the load term ANDed with the register's own reset, so nothing is taken
+during a reset, and D then holds the register's value ANDed with the reset.
+FMT is loaded by the same term that loads ENABLE: the net ``_18222_`` (load
+or ring reset) that already drives ``u_ring_node.enable`` and its inverse
+``_18224_``. The copy takes FMT at the same edges as ENABLE's copy, so a CTRL
+write changes EN and FMTD at the same d3.
+
+The read-back puts FMT on bit 1 of a CTRL read. Bit 1 of the ring node's
+output register takes ``D_old | (read_at_data & select_ctrl & FMT & out of
+reset)``, where ``_02899_`` is the read at the data byte of a targeted frame
+and ``_02906_`` is address 0x01. ``spare_c15_nand2`` and ``spare_c15_nor2``
+(B on its tie net, as an inverter) make the AND of the two, ``spare_c15_aoi21``
+adds FMT and ORs in the old next value, and ``spare_c15_inv`` restores the
+sense. The net that drove ``u_ring_node.out_data[1]``'s D now drives
+``spare_c15_aoi21``'s B, and D takes ``spare_c15_inv``'s output. Since
+CTRL's bit 1 read 0 before, the old next value is 0 in that case, and the
+function equals the RTL's in every state.
+
+The four sign bits each pass one XOR with FMTD between the rotator's result
+register (QN) and the NOR2 that forms the output register's next value with
+the delivered valid. ``spare_c09_inv`` gives FMTD's true sense.
+
+============  =============================  ==================================================
+Output bit    NOR2 whose A input is cut      XOR made of
+============  =============================  ==================================================
+11 (I0)       ``_19426_``                    ``spare_c03_xor2``
+23 (Q0)       ``_19438_``                    ``spare_c03_nor2`` and ``spare_c03_aoi21`` (the AOI's
+                                             OR input takes the NOR of the two inputs)
+35 (I1)       ``_19450_``                    ``spare_c04_xor2``
+47 (Q1)       ``_19462_``                    ``spare_c04_nor2`` and ``spare_c04_aoi21``
+============  =============================  ==================================================
+
+The partition uses 16 spares of 5 clusters (c03, c04, c09, c14, c15): two
+registers, five NOR2, one NAND2, four AOI21, two XOR2 and two inverters.
+Every other input of these cells stays on its cluster's tie net, which frees
+the tie connections of every joined pin listed in ``used_spares.csv``. The
+clusters hold more than this, so no new cell is needed.
+
+REVISION at the tops
+~~~~~~~~~~~~~~~~~~~~
+
+The master keeps only ``hit`` (address bits 7:3 zero) and ``index``, so it
+cannot tell 0x08 from 0x10 or 0x18 in the data cycle. One spare register
+therefore decodes the whole address byte of a read frame and marks the data
+byte that follows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Register
+     - Next state, reset first
+     - Cells
+   * - REVISION read (clk_ring)
+     - 0 if ring reset; else 1 when the address byte of a read frame to node 0
+       is 0x08 (valid, count 1, target, RD), else 0
+     - ``spare_<A>_reg`` on the leaf net of ``u_ring_master.count[0]``.
+       SE = address byte, RD and out of reset (``spare_<A>_nor2`` of
+       ``_09374_`` and the NAND of reset and RD, ``spare_<A>_oai21`` with A2
+       tied). SI = the byte is 0x08 for this node (``spare_<B>_nor2``,
+       ``spare_<A>_nand2``, ``spare_<A>_aoi21`` as a NOR with ``_12132_``).
+       D stays on its tie net (0)
+
+Bits 1 and 5 of ``node_out_data`` take ``D_old | (REVISION read & valid &
+out of reset)``, with ``_08200_`` the valid byte out of reset, through one
+AOI21 and one inverter each. A read of 0x08 has ``hit`` low, so the old next
+value of the data byte is zero there, and the byte reads 0x22. The RTL patch
+writes the register and the OR the same way, so the two agree in every
+state. Revision A uses clusters c18 (A, beside the master's frame
+registers), c17 (B, beside bit 1) and c16 (bit 5); revision B, whose master
+stands elsewhere, uses c13, c12 and c11. Each top uses 11 spares of 3
+clusters: one register, two NOR2, one NAND2, one OAI21, three AOI21 and three
+inverters.
+
+Layers
+~~~~~~
+
+The router keeps what it can of an edited net's wires, but it redraws the
+whole of a net that has wire above its top routing layer. The partition's
+joined clock nets and several of its edited nets (``net681``, the rotator's
+sign-bit nets, ``_02906_``) run on M4 and M5, so its change reaches M1 to M5
+and V1 to V4, and no partition layer is frozen. At the tops the router may
+reach every layer, so that edited nets that climb to M6 and M7 keep those
+wires, and the global route gets no room on M6 and M7. The REVISION read
+flag still runs 55 um along the spine to bit 5's cluster, and the router
+takes M6 for it in both revisions (it also taps ``_08200_`` on its M6 wire in
+revision B). The tops' change may therefore use M1 to M6 and V1 to V5, and
+their [frozen] tables hold V6 and M7. The stage stops if any other layer
+changes. Every level keeps its base layers, which the [frozen] tables hold
+with ``base_layers``.
+
+Distances
+~~~~~~~~~
+
+Each used spare's distance to the nearest pin of each net that it joins,
+taken from the finished layouts, is at most:
+
+=====================  ===========================================================
+Level                  Largest distance from a used spare to what it joins
+=====================  ===========================================================
+Partition              22.9 um (``spare_c09_inv``, FMTD to the sign bits' clusters);
+                       every other spare 18.8 um or less
+Top, revision A        33.7 um (``spare_c16_aoi21``, the read flag to bit 5); the
+                       register's cluster c18 joins within 9.3 um
+Top, revision B        31.9 um (``spare_c11_aoi21``); cluster c13 within 6.6 um
+=====================  ===========================================================
+
+With these spares used, the distance from a register to the nearest cluster
+that still holds an unused spare of each kind grows where a cluster gives up
+its last one. ``scripts/check_spares.py --plan`` measures it on release
+2.1's layouts with the list counted as used, and the check holds each kind
+to that figure rounded up to a whole micrometre:
+
+=====  =====================  =====================  =====================
+Kind   Partition (held)       Revision A (held)      Revision B (held)
+=====  =====================  =====================  =====================
+reg    12.9 um (13)           31.5 um (32)           30.0 um (30)
+nand2  12.3 um (13)           31.5 um (32)           30.0 um (30)
+nor2   18.1 um (19)           41.7 um (42)           41.2 um (42)
+inv    12.9 um (13)           41.7 um (42)           41.2 um (42)
+buf    12.3 um (13)           20.2 um (21)           27.4 um (28)
+aoi21  18.1 um (19)           41.7 um (42)           41.2 um (42)
+oai21  12.3 um (13)           31.5 um (32)           30.0 um (30)
+xor2   18.1 um (19)           20.2 um (21)           27.4 um (28)
+=====  =====================  =====================  =====================
+
+Release 2.1 held 14 um and 28 um for whole clusters; those figures are now
+printed for information. At the tops the reach of six kinds grows past 28 um, because clusters c16
+to c18 (c11 to c13 in revision B) were the nearest ones for some of the input
+pipelines' registers.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+FMT's path into its copy is a crossing, bounded as ENABLE's is by
+``constraints/r22/iqe_channel_format.sdc``, which names the spare register.
+Every other new path is timed as usual. The ECO stage reports each
+at both corners (``new_paths.rpt``); the figures below are those of the
+partition's and revision A's stages, in the router's own extraction.
+
+=========================================================  ==============  ==============
+Path                                                       Setup, SS       Hold, FF
+=========================================================  ==============  ==============
+Rotator sign bit to ``out_tdata`` through the XOR          above 700 ps    +34.7 ps
+FMTD to ``out_tdata``                                      +684.6 ps       +64.2 ps
+FMT to FMTD (crossing, 1 ns bound)                         +853.2 ps       not checked
+Ring node registers and ports to FMT and CTRL's bit 1       above 5 ns      +47.0 ps
+``ring_in_data`` (minimum delay 0) to the REVISION read    above 5 ns      +89.5 ps
+REVISION read to ``node_out_data``                         above 9 ns      +65.6 ps
+=========================================================  ==============  ==============
+
+No new path needs a hold delay, so no spare buffer is used.
+
+Scan
+~~~~
+
+The used spare registers stay off the chains. Their SE and SI now carry
+function, so the scan and floorplan checks list them by name as functional
+registers without scan, and still fail on any other flop off a chain or any
+unused spare with a live clock. Scan therefore tests none of the faults in
+these registers and in the gates that feed them only: stuck-at faults on FMT,
+FMTD and the REVISION read register, on their SE, SI and D logic, and on the
+read-back gates. The XORs on the sign bits and the AOI21 on the read data lie
+between scanned registers and are tested through them, except for the FMTD
+input, which is constant in scan. The bench covers these functions.
