@@ -256,7 +256,8 @@ pictures:
 
 ci:
 	$(SIGNOFF) lock
-	@for config in signoff/iqe_channel_r21.toml signoff/iqe_top_r21.toml signoff/iqe_top_revb_r21.toml; do \
+	@for config in signoff/iqe_channel_r21.toml signoff/iqe_top_r21.toml signoff/iqe_top_revb_r21.toml \
+	  signoff/iqe_channel_r22.toml signoff/iqe_top_r22.toml signoff/iqe_top_revb_r22.toml; do \
 	  $(SIGNOFF) validate $$config || exit 1; \
 	done
 	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_channel
@@ -270,6 +271,9 @@ ci:
 	$(PYTHON) scripts/count_vt.py $(CHANNEL)/place/place.def
 	$(MAKE) eco-source
 	$(SIGNOFF) run signoff/iqe_channel_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_eco
+	$(MAKE) r22-source
+	$(SIGNOFF) run signoff/iqe_channel_r22.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_r22
+	$(SIGNOFF) run signoff/iqe_top_r22.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_r22
 	$(MAKE) r2-channel-place r2-channel-equivalence
 	$(SIGNOFF) run signoff/iqe_channel_r2.toml --early $(R2_CHANNEL)/place/place.def --out $(BUILD)/signoff/ci_channel_r2_early
 	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R2_CHANNEL)/place/place.def --level iqe_channel \
@@ -281,8 +285,9 @@ ci:
 	  --block-chains $(R2_CHANNEL)/scan/chains.json --lef $(R2_CHANNEL)/abstract/iqe_channel.lef
 
 clean:
-	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21 $(BUILD)/r22
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include scripts/release2.mk
 -include scripts/release21.mk
+-include scripts/release22.mk

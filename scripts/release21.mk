@@ -142,18 +142,6 @@ signoff-2.1: r21-gds
 	if [ -n "$$failed" ]; then echo "signoff-2.1: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-2.1: PASS, every level of release 2.1 and every own check"
 
-# every release, each to the end whatever the others gave
-.PHONY: signoff
-
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
-	if [ $$status != 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
-	echo "signoff: PASS, releases 1.0, 1.1, 2.0 and 2.1"
-
 # ---- hand-off of release 2.1
 
 # $(call r21_top_abstract_rule,FOLDER,SETTINGS): the finished top's LEF and Liberty, one corner a session
@@ -176,7 +164,7 @@ $(eval $(call resolved_sdc_rule,$(R21_CHANNEL),iqe_channel,$(HANDOFF_RUNS)/iqe_c
 $(eval $(call resolved_sdc_rule,$(R21_TOP),iqe_top,$(HANDOFF_RUNS)/iqe_top_r21,$(R21_CHANNEL)/abstract/iqe_channel_{corner}.lib))
 $(eval $(call resolved_sdc_rule,$(R21_TOP_REVB),iqe_top,$(HANDOFF_RUNS)/iqe_top_revb_r21,$(R21_CHANNEL)/abstract/iqe_channel_{corner}.lib))
 
-.PHONY: handoff-2.1 handoff
+.PHONY: handoff-2.1
 
 handoff-2.1: $(R21_TOP)/abstract/stamp $(R21_TOP_REVB)/abstract/stamp $(R21_CHANNEL)/sdc/stamp $(R21_TOP)/sdc/stamp $(R21_TOP_REVB)/sdc/stamp
 	@status=0; \
@@ -192,7 +180,6 @@ handoff-2.1: $(R21_TOP)/abstract/stamp $(R21_TOP_REVB)/abstract/stamp $(R21_CHAN
 	    && echo "handoff 2.1 $$revision: every file matches MANIFEST" || exit 1; \
 	done
 
-handoff: handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
 
 # ---- pictures of release 2.1's finished layouts, the spare clusters boxed and labelled
 

@@ -1,0 +1,3 @@
+# Channel partition of release 2.2, shift mode: release 2.1's constraints and FMT's crossing
+source [file join [file dirname [info script]] .. iqe_channel_shift.sdc]
+source [file join [file dirname [info script]] iqe_channel_format.sdc]

@@ -1,0 +1,119 @@
+# Release 2.2: release 2.1's partition with FMT made in metal from its spare cells
+include = "signoff/iqe_channel.limits.toml"
+design = "designs/iqe_channel_r22.json"
+
+[files]
+synth = "build/r22/synth/iqe_channel/synth/synth.v"
+def = "build/r22/iqe_channel/finish/finish.def"
+gds = "build/r22/iqe_channel/final/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/r22/iqe_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/r22/iqe_channel_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Port budgets of the partition. Every port is registered on the partition side, so a path from a
+# top register to a partition register splits one cycle between the two levels.
+[[timing.port]]
+name = ["in_*", "pn_*", "prof_*", "rst_dsp_n", "rst_cross_dsp_n", "out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_*", "rst_ring_n", "rst_cross_ring_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan_en comes 4 ns into the shift cycle at the top's pin, and the top takes 2.5 ns more to bring
+# it here (the specification's split of the shift budget)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_xfer.req", "u_profile_xfer.req"]
+modes = ["func", "shift"]
+reason = "request toggle of a ring-to-DSP transfer, taken by a two-register synchronizer in clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_settings_xfer.started", "u_profile_xfer.started"]
+modes = ["func", "shift"]
+reason = "started flag of a transfer's ring end, taken by a two-register synchronizer that holds the clk_dsp end in reset until the ring end is out of it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_xfer.ack_toggle", "u_profile_xfer.ack_toggle"]
+modes = ["func", "shift"]
+reason = "acknowledge toggle of a transfer, taken back by a two-register synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.delay", "u_ring_node.enable", "u_ring_node.profile_addr", "u_ring_node.profile_data"]
+modes = ["func", "shift"]
+reason = "settings and profile buffer stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_c14_reg"]
+modes = ["func", "shift"]
+reason = "FMT, held in this spare register by release 2.2, changes only by the CTRL write that starts the settings transfer and is copied into clk_dsp with ENABLE when take is high"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after the floorplan, and the RTL drives scan_out low"
+
+# Release 2.0's area goal: 85% of release 1.x's die of 7,742.7 um2
+[[goal]]
+figure = "die_area_um2"
+max = 6580
+
+# the ECO against release 2.0's finished layout
+
+# the metal change against release 2.1's finished layout
+[frozen]
+start = "build/r21/iqe_channel/finish/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "release 2.2 makes FMT from sixteen of release 2.1's spare cells, joined in metal and vias alone: every cell keeps its master and place, fill included, and no pin, port or clock tree cell changes. The two spare registers that now hold FMT and its clk_dsp copy take a clock, so clock_tree reports them as new sinks. The partition's change reaches all five of its metals (specification, release 2.2), so no layer is frozen here"
+except = [
+  # FMT in clk_ring, on the leaf net of u_ring_node.enable
+  "spare_c14_reg",
+  # FMTD in clk_dsp, on the settings gate's clock
+  "spare_c09_reg",
+]
+
+# a metal-only change adds no cell
+[[goal]]
+figure = "cells_added"
+max = 0
