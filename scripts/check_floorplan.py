@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+import check_spares
+
 PLATFORM = os.environ.get("PLATFORM", "/opt/orfs/flow/platforms/asap7")
 
 # partition targets
@@ -646,7 +648,7 @@ def read_records(record, block_record):
     return rows, block
 
 
-def check_scan(design, lef, settings, level, record, block_record, report):
+def check_scan(design, lef, settings, level, record, block_record, report, used=None):
     links = Connectivity(design, lef)
     rows, block_rows = read_records(record, block_record)
     flops = sorted(name for name, component in design.components.items() if SCAN_FLOPS.match(component["master"]))
@@ -755,10 +757,12 @@ def check_scan(design, lef, settings, level, record, block_record, report):
     loose = [flop for flop in flops if flop not in owner]
     report.item("scan/coverage", not loose, f"{len(flops) - len(loose)} of {len(flops)} scan flops on a chain"
                 + (f"; not on any: {', '.join(loose[:4])}" if loose else ""))
+    listed = [spare for spare in spares if spare in (used or ())]
     if spares:
-        live = [spare for spare in spares if not links.tied_clock(spare)]
-        chained = [spare for spare in spares if spare in owner]
-        tied = [spare for spare in spares if spare not in live and spare not in chained]
+        others = [spare for spare in spares if spare not in listed]
+        live = [spare for spare in others if not links.tied_clock(spare)]
+        chained = [spare for spare in others if spare in owner]
+        tied = [spare for spare in others if spare not in live and spare not in chained]
         detail = f"{len(tied)} of {len(spares)} spare registers off the chains with a tied clock"
         if live:
             detail += f"; clock not tied: {', '.join(live[:4])}"
@@ -767,6 +771,17 @@ def check_scan(design, lef, settings, level, record, block_record, report):
         if not live and not chained:
             detail += f": {' '.join(tied)}"
         report.item("scan/spares", not live and not chained, detail)
+    if used is not None:
+        clocks = {spare: links.clock_root(spare, cache) for spare in listed}
+        tied = {spare for spare in listed if links.tied_clock(spare)}
+        wrong = [f"{spare} is no spare register of the DEF" for spare in sorted(used - set(listed))]
+        wrong += [f"{spare} has a tied clock" for spare in listed if spare in tied]
+        wrong += [f"{spare} is on chain {owner[spare]}" for spare in listed if spare in owner]
+        wrong += [f"{spare} takes no clock from a port" for spare in listed if spare not in tied and clocks[spare] is None]
+        functional = [spare for spare in listed if spare not in tied and spare not in owner and clocks[spare]]
+        report.item("scan/used_spares", not wrong, f"{len(functional)} used spare registers, functional and without scan: "
+                    + (", ".join(f"{spare} ({clocks[spare]})" for spare in functional) or "none")
+                    + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
     known = [length for _, length, _ in full.values() if length is not None]
     if known:
         report.note(f"chain lengths {min(known)} to {max(known)}")
@@ -951,6 +966,8 @@ def main():
     parser.add_argument("--block-chains", help="the partition's record (chains.json), for the top's chains through it")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a partition's abstract")
     parser.add_argument("--release", choices=sorted(RELEASES), default="1.x", help="whose figures the outline is held to")
+    parser.add_argument("--used-spares", metavar="CSV",
+                        help="the level's used_spares.csv; its spare registers are functional registers without scan")
     parser.add_argument("--strip", type=float, default=STRIP, help=f"free strip east of u_channel_5 in um (default {STRIP:g}; revision B 6)")
     args = parser.parse_args()
 
@@ -977,7 +994,13 @@ def main():
             blocks = [f"u_channel_{index}" for index in range(CHANNELS) if f"u_channel_{index}" in design.components]
             check_halos(design, lef, settings, blocks, report)
             check_layers(design, lef, settings, TOP_TOP_LAYER, report)
-        check_scan(design, lef, settings, level, args.chains, args.block_chains, report)
+        used = None
+        if args.used_spares:
+            try:
+                used = set(check_spares.used_registers(check_spares.read_used(args.used_spares)))
+            except check_spares.BadInput as error:
+                raise BadInput(str(error))
+        check_scan(design, lef, settings, level, args.chains, args.block_chains, report, used)
     except BadInput as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

@@ -8,11 +8,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gate_netlist import CheckError, run, tail  # noqa: E402
+import check_spares  # noqa: E402
 
 SCRIPT = os.path.join("scripts", "flat_timing.tcl")
 RESULT = re.compile(r"^FLAT RESULT (\S+) (\S+) setup (-?[0-9.eE+]+) hold (-?[0-9.eE+]+)$", re.M)
 BALANCE = re.compile(r"^FLAT BALANCE (\S+) (\S+) (\S+) (\S+) (-?[0-9.eE+]+|-) (\d+)$", re.M)
 SPARE = re.compile(r"^FLAT SPARE (\S+) (\S+) (\S+)$", re.M)
+USED = re.compile(r"^FLAT USED (\S+) (\S+) (\S+)$", re.M)
+CROSSING = re.compile(r"^FLAT CROSSING (\S+) (\S+) (\S+)$", re.M)
 
 
 def parse_arguments():
@@ -34,6 +37,10 @@ def parse_arguments():
     parser.add_argument("--balance", type=float, metavar="PS",
                         help="largest difference between the mean clock arrival of a copy's registers and of the top's own")
     parser.add_argument("--balance-clocks", nargs="+", default=["clk_dsp", "clk_ring"])
+    parser.add_argument("--used-spares", metavar="CSV", help="the top's used_spares.csv; its spare registers are timed")
+    parser.add_argument("--block-used-spares", metavar="CSV",
+                        help="the partition's used_spares.csv, for every copy; a register tagged crossing=settings "
+                             "is bounded as a settings register")
     parser.add_argument("--dry-run", action="store_true",
                         help="ideal clocks, parasitics only where their folders exist; never a sign-off result")
     return parser.parse_args()
@@ -108,6 +115,21 @@ def print_spares(spares, args):
         print(f"  {where} {len(leaves)}: {' '.join(leaves)}")
 
 
+def print_used(used, crossings, args):
+    """The used spare registers, timed as any other, grouped like the tied ones."""
+    groups = {}
+    for name in sorted(used):
+        holder, _, leaf = name.rpartition("/")
+        groups.setdefault(holder or args.top, []).append(leaf + (" (settings crossing)" if holder and leaf in crossings else ""))
+    same = {}
+    for holder, leaves in groups.items():
+        same.setdefault(tuple(leaves), []).append(holder)
+    print(f"flat: {len(used)} used spare registers, timed as any other register:")
+    for leaves, holders in same.items():
+        where = holders[0] if len(holders) == 1 else f"{', '.join(holders)}, each"
+        print(f"  {where} {len(leaves)}: {' '.join(leaves)}")
+
+
 def main():
     args = parse_arguments()
     if not args.timer or "{script}" not in args.timer:
@@ -117,9 +139,20 @@ def main():
 
     # every input, before any session starts
     missing = []
-    for path in (args.top_netlist, args.block_netlist, SCRIPT):
-        if not os.path.isfile(path):
+    for path in (args.top_netlist, args.block_netlist, SCRIPT, args.used_spares, args.block_used_spares):
+        if path and not os.path.isfile(path):
             missing.append(path)
+    if missing:
+        raise CheckError("inputs not found: " + ", ".join(missing))
+    try:
+        top_used = check_spares.read_used(args.used_spares) if args.used_spares else {}
+        block_used = check_spares.read_used(args.block_used_spares) if args.block_used_spares else {}
+    except check_spares.BadInput as error:
+        raise CheckError(str(error))
+    tagged = [name for name, entry in top_used.items() if entry["crossing"]]
+    if tagged:
+        raise CheckError(f"{args.used_spares}: crossing tags belong to the partition's list ({', '.join(tagged)})")
+    crossings = sorted(name for name, entry in block_used.items() if entry["crossing"] == "settings")
     sessions = []
     for mode in args.modes:
         sdc = args.sdc.format(mode=mode)
@@ -132,6 +165,9 @@ def main():
                 "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_BLOCK_NETLIST": args.block_netlist,
                 "FLAT_REPORT_DIR": args.out, "FLAT_DRY_RUN": "1" if args.dry_run else "0",
                 "FLAT_ENDPOINTS": args.endpoints,
+                "FLAT_USED_SPARES": " ".join(check_spares.used_registers(top_used)),
+                "FLAT_BLOCK_USED_SPARES": " ".join(check_spares.used_registers(block_used)),
+                "FLAT_BLOCK_CROSSINGS": " ".join(crossings),
             }
             if args.balance is not None:
                 environment["FLAT_BALANCE"] = " ".join(args.balance_clocks)
@@ -149,6 +185,9 @@ def main():
     balance = []
     problems = []
     spares = None
+    used = None
+    top_registers = check_spares.used_registers(top_used)
+    block_registers = check_spares.used_registers(block_used)
     for mode, corner, environment in sessions:
         log = os.path.join(args.out, f"{mode}_{corner}.log")
         command = args.timer.format(script=SCRIPT)
@@ -179,6 +218,21 @@ def main():
         elif listed != spares:
             problems.append(f"{mode} {corner}: {len(listed)} spare registers with a tied clock, "
                             f"{len(spares)} in the sessions before")
+        timed = {name for line_mode, line_corner, name in USED.findall(text) if (line_mode, line_corner) == (mode, corner)}
+        bounded = {name for line_mode, line_corner, name in CROSSING.findall(text) if (line_mode, line_corner) == (mode, corner)}
+        own = sorted(name for name in timed if "/" not in name)
+        copies = {}
+        for name in timed - set(own):
+            holder, _, leaf = name.rpartition("/")
+            copies.setdefault(holder, []).append(leaf)
+        if own != top_registers or len(copies) != (args.copies if block_registers else 0) or \
+                any(sorted(leaves) != block_registers for leaves in copies.values()):
+            problems.append(f"{mode} {corner}: {len(timed)} used spare registers timed, the lists give "
+                            f"{len(top_registers)} at the top and {len(block_registers)} in each copy")
+        if len(bounded) != len(crossings) * args.copies:
+            problems.append(f"{mode} {corner}: {len(bounded)} settings crossings of used spares bounded, "
+                            f"not {len(crossings)} in each of {args.copies} copies")
+        used = timed
         if setup < 0 or hold < 0:
             problems.append(f"{mode} {corner}: negative slack, setup {setup:.1f} ps, hold {hold:.1f} ps")
         elif status != 0 or errors:
@@ -191,6 +245,8 @@ def main():
         print_balance(balance)
     if spares:
         print_spares(spares, args)
+    if used:
+        print_used(used, crossings, args)
     label = "DRY RUN, not a sign-off result: " if args.dry_run else ""
     if problems:
         raise CheckError(label + "\n  " + "\n  ".join(problems))
@@ -199,6 +255,7 @@ def main():
         sys.exit(2)
     balanced = f", every copy's clocks within {args.balance:g} ps of the top's" if args.balance is not None else ""
     apart = f"; {len(spares)} spare registers with a tied clock apart" if spares else ""
+    apart += f"; {len(used)} used spare registers timed" if used else ""
     print(f"flat: PASS, {len(rows)} sessions with no negative slack{balanced}{apart}")
 
 

@@ -128,6 +128,24 @@ if {!$dry_run} {
   puts "flat: DRY RUN with ideal clocks"
 }
 
+# Spare registers that an ECO took (FLAT_USED_SPARES at the top, FLAT_BLOCK_USED_SPARES in every
+# copy), and those of the partition's among them that join the settings transfer
+proc names_of {variable} {
+  expr {[info exists ::env($variable)] ? $::env($variable) : ""}
+}
+set used_spares [dict create]
+foreach name [names_of FLAT_USED_SPARES] { dict set used_spares $name 1 }
+foreach copy $copy_names {
+  foreach name [names_of FLAT_BLOCK_USED_SPARES] { dict set used_spares $copy/$name 1 }
+}
+foreach name [dict keys $used_spares] {
+  if {![llength [get_cells -quiet $name]]} { stop "the used spare register $name is not in the netlist" }
+}
+set ring_registers [dict create]
+foreach cell [all_registers -cells -clock [get_clocks clk_ring]] { dict set ring_registers [get_full_name $cell] 1 }
+set dsp_registers [dict create]
+foreach cell [all_registers -cells -clock [get_clocks clk_dsp]] { dict set dsp_registers [get_full_name $cell] 1 }
+
 # Crossings inside each partition copy. The partition's own constraints bound them, and the top's do
 # not reach into a block, so the same exceptions are set here on every copy. They must follow any
 # change of the crossing section of constraints/iqe_channel_common.sdc.
@@ -139,6 +157,19 @@ foreach copy $copy_names {
   foreach {name group} [list "request and started synchronizers" $dsp_synchronizers "acknowledge synchronizers" $ring_synchronizers \
                           "settings registers" $settings "profile write buffer" $write_buffer] {
     if {![llength $group]} { stop "$copy: no $name found" }
+  }
+  # A used spare register that holds a setting in clk_ring crosses to clk_dsp as DELAY and ENABLE do.
+  set crossing {}
+  foreach name [names_of FLAT_BLOCK_CROSSINGS] {
+    set register $copy/$name
+    if {![dict exists $ring_registers $register] || [dict exists $dsp_registers $register]} {
+      stop "the settings register $register is not clocked by clk_ring alone in $mode mode"
+    }
+    lappend crossing $register
+    puts "FLAT CROSSING $mode $corner $register"
+  }
+  if {[llength $crossing]} {
+    set settings [get_cells [concat [list $copy/u_ring_node.delay* $copy/u_ring_node.enable*] $crossing]]
   }
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to $dsp_synchronizers
   set_false_path -hold -from [get_clocks clk_ring] -to $dsp_synchronizers
@@ -185,9 +216,13 @@ set spares [dict create]
 set live_spares {}
 set others 0
 set unclocked_others 0
+set used_found 0
 foreach cell $registers {
   set name [get_full_name $cell]
-  if {[spare_register $name $copy_names]} {
+  if {[dict exists $used_spares $name]} {
+    incr used_found
+    puts "FLAT USED $mode $corner $name"
+  } elseif {[spare_register $name $copy_names]} {
     if {[dict exists $clocked $name] || ![tied_clock $cell]} {
       lappend live_spares $name
     } else {
@@ -200,6 +235,9 @@ foreach cell $registers {
 }
 if {[llength $live_spares]} {
   stop "[llength $live_spares] spare registers have a clock pin that is not tied in $mode mode: [lrange [lsort $live_spares] 0 9]"
+}
+if {$used_found != [dict size $used_spares]} {
+  stop "[expr {[dict size $used_spares] - $used_found}] used spares are no registers of the netlist"
 }
 
 # check_setup lists the tied spares' clock pins too, and nothing else may stand in its report

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gate_netlist import CheckError, cell_models, model_files, read_json, read_netlist, run, simulator_command, tail  # noqa: E402
+import check_spares  # noqa: E402
 
 BENCH = os.path.join("tests", "scan", "scan_shift_tb.sv")
 MAX_CHAINS = 64
@@ -19,6 +20,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
 # spare registers, which stand off the chains with their clock pin tied
 SPARE = re.compile(r"^spare_")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 
 
 def parse_arguments():
@@ -34,6 +36,10 @@ def parse_arguments():
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--cells", default=os.path.join("build", "checks", "cells"), help="folder of the cell models")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulation")
+    parser.add_argument("--used-spares", metavar="CSV",
+                        help="the level's used_spares.csv; its spare registers are functional registers without scan, "
+                             "and every other register must be on a chain")
+    parser.add_argument("--block-used-spares", metavar="CSV", help="the block's used_spares.csv, to check its registers too")
     return parser.parse_args()
 
 
@@ -190,12 +196,17 @@ def compare(scan_out, found, listed):
     return problems
 
 
-def spare_registers(tracer, rows):
-    """The level's spare registers with a tied clock, or an error naming those that are not so."""
-    chained = {flop for _, found in rows for flop in found["top_flops"]}
-    tied, live = [], []
+def spare_registers(tracer, chained, used=None, where=""):
+    """The level's spare registers with a tied clock and those in the used list, or an error naming the rest.
+
+    With a used list, every other register of the level must be on a chain."""
+    tied, live, functional, wrong = [], [], [], []
+    seen = set()
     for name, (cell, connections) in tracer.instances.items():
-        if not SCAN_FLOP.match(cell) or not SPARE.match(plain_name(name)):
+        name = plain_name(name)
+        if not SCAN_FLOP.match(cell) or not SPARE.match(name):
+            if used is not None and REGISTER.match(cell) and name not in chained:
+                wrong.append(f"{name} is on no chain")
             continue
         bits = connections.get("CLK", [])
         net = bits[0] if len(bits) == 1 else None
@@ -204,10 +215,30 @@ def spare_registers(tracer, rows):
         drivers = tracer.drivers.get(net, []) if net else []
         constant = net in ("1'b0", "1'b1") or \
             (len(drivers) == 1 and TIE_CELL.match(tracer.instances[drivers[0][0]][0]) is not None)
-        (tied if constant and plain_name(name) not in chained else live).append(plain_name(name))
+        if used is not None and name in used:
+            seen.add(name)
+            if constant:
+                wrong.append(f"{name} is in the used list, but its clock is tied")
+            elif name in chained:
+                wrong.append(f"{name} is in the used list, but on a chain")
+            else:
+                functional.append(name)
+            continue
+        (tied if constant and name not in chained else live).append(name)
     if live:
-        raise CheckError(f"{len(live)} spare registers with a clock that is not tied or on a chain: {', '.join(sorted(live)[:6])}")
-    return sorted(tied)
+        raise CheckError(f"{len(live)} spare registers{where} with a clock that is not tied or on a chain: "
+                         f"{', '.join(sorted(live)[:6])}")
+    wrong += [f"{name} is in the used list, but is no scan register of the netlist" for name in sorted(set(used or ()) - seen)]
+    if wrong:
+        raise CheckError(f"{len(wrong)} registers{where} wrong: {'; '.join(sorted(wrong)[:6])}")
+    return sorted(tied), sorted(functional)
+
+
+def used_list(path):
+    try:
+        return set(check_spares.used_registers(check_spares.read_used(path)))
+    except check_spares.BadInput as error:
+        raise CheckError(str(error))
 
 
 def wrapper(path, module, clocks):
@@ -313,9 +344,22 @@ def main():
             problems.append(f"the chain table lists scan_out[{bit}], which the netlist lacks")
     if problems:
         raise CheckError("the netlist's chains differ from the table:\n  " + "\n  ".join(problems))
-    spares = spare_registers(tracer, rows)
+    used = used_list(args.used_spares) if args.used_spares else None
+    chained = {flop for _, found in rows for flop in found["top_flops"]}
+    spares, functional = spare_registers(tracer, chained, used)
     if spares:
         print(f"scan: {len(spares)} spare registers of {args.level} with a tied clock, on no chain: {' '.join(spares)}")
+    if used is not None:
+        print(f"scan: {len(functional)} used spare registers of {args.level}, functional and without scan: "
+              f"{' '.join(functional) or 'none'}; every other register on a chain")
+    if args.block_used_spares:
+        if not args.block:
+            raise CheckError("--block-used-spares needs --block")
+        block_tracer = blocks[args.block]
+        inner = {flop for found in block_tracer.done.values() for flop in found["top_flops"]}
+        tied, functional = spare_registers(block_tracer, inner, used_list(args.block_used_spares), f" of {args.block}")
+        print(f"scan: {args.block}: {len(tied)} spare registers with a tied clock, {len(functional)} used ones, functional "
+              f"and without scan: {' '.join(functional) or 'none'}; every other register on a chain")
 
     # bench files
     table = os.path.join(args.out, "chains.txt")
