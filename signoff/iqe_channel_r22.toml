@@ -117,3 +117,8 @@ except = [
 [[goal]]
 figure = "cells_added"
 max = 0
+
+# The bench must tell the two releases apart: with release 2.1's output put back, the format case fails.
+[[fault]]
+patch = "tests/faults/release_2_1_format.patch"
+fails = "bench"
