@@ -64,17 +64,13 @@
       "+test=align",
       "+test=disable",
       "+test=profiles",
-      "+test=rst_dsp",
-      "+test=rst_ring",
+      "+test=rst_dsp_fmt",
+      "+test=rst_ring_fmt",
       "+test=rst_both",
       "+test=rst_xfer",
       "+test=shaping",
-      "+test=ring",
-      "+test=floor",
-      "+test=fmt",
-      "+test=fmt_dsp",
-      "+test=fmt_ring",
-      "+test=revision"
+      "+test=ring_revision",
+      "+test=floor_fmt"
     ]
   },
   "spec": "doc/interface.rst",

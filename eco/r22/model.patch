@@ -15,12 +15,28 @@
  ``gen_cases.py`` builds the scenario of every testbench run, plays it through
  the model and writes ``tests/cases/NAME/`` with ``dsp.hex``, ``ring.hex``,
  ``dac.hex``, ``ring_out.hex`` and ``info.txt``. The folder ``tests/cases`` is
-@@ -34,7 +42,7 @@
+@@ -25,7 +33,7 @@
+ .. code-block:: sh
+ 
+    python3 model/gen_cases.py
+-   python3 model/gen_cases.py rst_xfer ring
++   python3 model/gen_cases.py rst_xfer ring_revision
+ 
+ Seeds are fixed, so the output only changes when the model or a scenario
+ does. Each run is simulated twice, once from all-zero registers and once from
+@@ -34,7 +42,14 @@
  carry C = 0. Every scenario also checks its own intent (for example, that a
  refused write really comes back with REFUSED, or that a gap at delay 200
  leaves 100 cycles after the one at delay 0), so a change that quietly breaks
 -a scenario fails here. All runs take about 20 seconds.
-+a scenario fails here. All runs take about 25 seconds.
++a scenario fails here. All runs take about 35 seconds.
++
++The bench is held to twelve runs, so ``RUNS`` gives some runs two scenarios,
++which play one after the other. Each scenario keeps its own timeline, which
++opens with both resets low for 90 cycles, and the model plays the whole run.
++Every scenario is also built and checked on its own, and every line that its
++own run compares must come out the same in the longer run, so a state that
++survives the resets and changes an output stops generation.
  
  ``taps3`` is an extra case for a channel built with TAPS = 3. It is not one
  of the bench runs.
@@ -418,16 +434,113 @@
  def taps3():
      """Delay line and filter of a channel built with TAPS = 3."""
      c = Case("taps3", 4000, seed=112, taps=3)
-@@ -1134,7 +1399,8 @@
+@@ -1134,8 +1399,77 @@
      return c.finish(load + 200)
  
  
 -RUNS = (workload, delays, align, disable, profiles, rst_dsp, rst_ring, rst_both, rst_xfer, shaping, ring, floor)
-+RUNS = (workload, delays, align, disable, profiles, rst_dsp, rst_ring, rst_both, rst_xfer, shaping, ring, floor,
-+        fmt, fmt_dsp, fmt_ring, revision)
- EXTRA = (taps3,)
+-EXTRA = (taps3,)
++# sequences
++
++SHIFTED_KEYS = ("align_at", "step_at")
++
++
++def joined(name, parts, cross_check=True):
++    """One run of several scenarios in turn.
++
++    Each scenario keeps its own timeline, so the next one starts with both resets held for its
++    power-up length. The model runs over the whole run, and every line that a scenario's own
++    run compares must come out the same in the joined run, so each scenario's checks hold there.
++    """
++    taps = {part.taps for part in parts}
++    assert len(taps) == 1, (name, taps)
++    c = Case(name, sum(part.cycles for part in parts), seed=0, taps=parts[0].taps)
++    c.raw, c.strobes, c.lanes, c.ring = [], [], [], []
++    starts = []
++    for part in parts:
++        assert part.cycles % 10 == 0 and part.raw[0] == 0, part.name
++        starts.append(len(c.raw))
++        c.raw += part.raw
++        c.strobes += part.strobes
++        c.lanes += part.lanes
++        c.ring += part.ring
++        for key in SHIFTED_KEYS:
++            if key in part.info:
++                c.info.setdefault(key, []).append(starts[-1] + part.info[key])
++        assert not set(part.info) - {"cycles", "taps", "offset_binary"} - set(SHIFTED_KEYS), part.name
++    c.build(cross_check)
++
++    def check(c):
++        for part, start in zip(parts, starts):
++            for k, line in enumerate(part.dac):
++                assert not line[0] or c.dac[start + k] == line, (c.name, part.name, k)
++            for m, line in enumerate(part.ring_out):
++                assert not line[0] or c.ring_out[start // 10 + m] == line, (c.name, part.name, m)
++
++    c.check = check
++    return c
++
++
++def made(name, scenarios, cross_check=True):
++    parts = []
++    for scenario in scenarios:
++        part = scenario().build(cross_check)
++        part.check(part)
++        parts.append(part)
++    if len(parts) == 1:
++        return parts[0]
++    case = joined(name, parts, cross_check)
++    case.check(case)
++    return case
++
++
++# Bench runs, each named after what it tests. Release 2.2's scenarios share runs with the
++# release 1.1 scenarios closest to them, since the bench is held to twelve runs.
++RUNS = {
++    "workload": (workload,),
++    "delays": (delays,),
++    "align": (align,),
++    "disable": (disable,),
++    "profiles": (profiles,),
++    "rst_dsp_fmt": (rst_dsp, fmt_dsp),
++    "rst_ring_fmt": (rst_ring, fmt_ring),
++    "rst_both": (rst_both,),
++    "rst_xfer": (rst_xfer,),
++    "shaping": (shaping,),
++    "ring_revision": (ring, revision),
++    "floor_fmt": (floor, fmt),
++}
++EXTRA = {"taps3": (taps3,)}
  
  
+ def main():
+@@ -1144,16 +1478,19 @@
+     parser.add_argument("--quick", action="store_true", help="skip the run from a random power-up state")
+     args = parser.parse_args()
+ 
+-    every = RUNS + EXTRA
+-    chosen = [run for run in every if not args.names or run.__name__ in args.names]
++    every = RUNS | EXTRA
++    unknown = set(args.names) - set(every)
++    if unknown:
++        parser.error(f"no run named {', '.join(sorted(unknown))}")
+     total = time.time()
+-    for run in chosen:
++    for name, scenarios in every.items():
++        if args.names and name not in args.names:
++            continue
+         begin = time.time()
+-        case = run().build(cross_check=not args.quick)
+-        case.check(case)
++        case = made(name, scenarios, cross_check=not args.quick)
+         case.write_files()
+-        print(f"{case.name:10s} {case.cycles:6d} cycles  {time.time() - begin:5.1f} s")
+-    print(f"{'all':10s} {time.time() - total:13.1f} s")
++        print(f"{case.name:14s} {case.cycles:6d} cycles  {time.time() - begin:5.1f} s")
++    print(f"{'all':14s} {time.time() - total:13.1f} s")
+ 
+ 
+ if __name__ == "__main__":
 --- a/model/iqe_model.py
 +++ b/model/iqe_model.py
 @@ -21,6 +21,12 @@
