@@ -736,18 +736,19 @@ With these spares used, the distance from a register to the nearest cluster
 that still holds an unused spare of each kind grows where a cluster gives up
 its last one. ``scripts/check_spares.py --plan`` measures it on release
 2.1's layouts with the list counted as used, and the check holds each kind
-to that figure rounded up to a whole micrometre:
+to that figure rounded up to the next whole micrometre (revision B's
+30.0 um lies just above 30 um, so it is held to 31):
 
 =====  =====================  =====================  =====================
 Kind   Partition (held)       Revision A (held)      Revision B (held)
 =====  =====================  =====================  =====================
-reg    12.9 um (13)           31.5 um (32)           30.0 um (30)
-nand2  12.3 um (13)           31.5 um (32)           30.0 um (30)
+reg    12.9 um (13)           31.5 um (32)           30.0 um (31)
+nand2  12.3 um (13)           31.5 um (32)           30.0 um (31)
 nor2   18.1 um (19)           41.7 um (42)           41.2 um (42)
 inv    12.9 um (13)           41.7 um (42)           41.2 um (42)
 buf    12.3 um (13)           20.2 um (21)           27.4 um (28)
 aoi21  18.1 um (19)           41.7 um (42)           41.2 um (42)
-oai21  12.3 um (13)           31.5 um (32)           30.0 um (30)
+oai21  12.3 um (13)           31.5 um (32)           30.0 um (31)
 xor2   18.1 um (19)           20.2 um (21)           27.4 um (28)
 =====  =====================  =====================  =====================
 

@@ -63,6 +63,22 @@ iqe_channel_r21,setup_slack_ns,0.049017
 iqe_channel_r21,synth_cells,15928
 iqe_channel_r21,timed_endpoints,12728
 iqe_channel_r21,wire_length_um,92880.5
+iqe_channel_r22,bench_cycles,4520
+iqe_channel_r22,bench_latency_cycles,18
+iqe_channel_r22,bench_throughput_gsps,16
+iqe_channel_r22,cell_area_um2,2743.9
+iqe_channel_r22,core_area_um2,6226.13
+iqe_channel_r22,die_area_um2,6573.48
+iqe_channel_r22,excepted_endpoints,616
+iqe_channel_r22,exceptions,15
+iqe_channel_r22,hold_slack_ns,0.010694
+iqe_channel_r22,max_delays_ns,1
+iqe_channel_r22,period_ns,1
+iqe_channel_r22,power_mw,23.7288
+iqe_channel_r22,setup_slack_ns,0.049023
+iqe_channel_r22,synth_cells,15867
+iqe_channel_r22,timed_endpoints,12736
+iqe_channel_r22,wire_length_um,93030.8
 iqe_top,bench_cycles,4520
 iqe_top,bench_latency_cycles,18
 iqe_top,bench_throughput_gsps,16
@@ -127,6 +143,22 @@ iqe_top_r21,setup_slack_ns,0.052589
 iqe_top_r21,synth_cells,11722
 iqe_top_r21,timed_endpoints,23203
 iqe_top_r21,wire_length_um,345757
+iqe_top_r22,bench_cycles,4520
+iqe_top_r22,bench_latency_cycles,18
+iqe_top_r22,bench_throughput_gsps,16
+iqe_top_r22,cell_area_um2,3259.2
+iqe_top_r22,core_area_um2,89360.1
+iqe_top_r22,die_area_um2,90731
+iqe_top_r22,excepted_endpoints,304
+iqe_top_r22,exceptions,13
+iqe_top_r22,hold_slack_ns,0.007979
+iqe_top_r22,max_delays_ns,1
+iqe_top_r22,period_ns,1
+iqe_top_r22,power_mw,206.126
+iqe_top_r22,setup_slack_ns,0.052587
+iqe_top_r22,synth_cells,11734
+iqe_top_r22,timed_endpoints,23207
+iqe_top_r22,wire_length_um,345972
 iqe_top_revb,bench_cycles,4520
 iqe_top_revb,bench_latency_cycles,18
 iqe_top_revb,bench_throughput_gsps,16
@@ -191,3 +223,19 @@ iqe_top_revb_r21,setup_slack_ns,0.049281
 iqe_top_revb_r21,synth_cells,11722
 iqe_top_revb_r21,timed_endpoints,23203
 iqe_top_revb_r21,wire_length_um,340303
+iqe_top_revb_r22,bench_cycles,4520
+iqe_top_revb_r22,bench_latency_cycles,18
+iqe_top_revb_r22,bench_throughput_gsps,16
+iqe_top_revb_r22,cell_area_um2,3232.71
+iqe_top_revb_r22,core_area_um2,89360.1
+iqe_top_revb_r22,die_area_um2,90731
+iqe_top_revb_r22,excepted_endpoints,304
+iqe_top_revb_r22,exceptions,13
+iqe_top_revb_r22,hold_slack_ns,0.009026
+iqe_top_revb_r22,max_delays_ns,1
+iqe_top_revb_r22,period_ns,1
+iqe_top_revb_r22,power_mw,206.043
+iqe_top_revb_r22,setup_slack_ns,0.049281
+iqe_top_revb_r22,synth_cells,11734
+iqe_top_revb_r22,timed_endpoints,23207
+iqe_top_revb_r22,wire_length_um,340480

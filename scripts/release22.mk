@@ -106,7 +106,7 @@ R22_SPARES_iqe_channel := --clusters 26 --max-distance 14 \
 R22_SPARES_iqe_top := --clusters 47 --max-distance 28 \
 	--kind-distance reg=32 nand2=32 nor2=42 inv=42 buf=21 aoi21=42 oai21=32 xor2=21
 R22_SPARES_iqe_top_revb := --clusters 44 --max-distance 28 --keep-out 233.5 95.58 283.5 119.61 \
-	--kind-distance reg=30 nand2=30 nor2=42 inv=42 buf=28 aoi21=42 oai21=30 xor2=28
+	--kind-distance reg=31 nand2=31 nor2=42 inv=42 buf=28 aoi21=42 oai21=31 xor2=28
 
 # $(call r22_top_checks,FOLDER,STRIP): release 2.1's checks of one top revision on release 2.2's
 # layouts, each told of both levels' used spares
@@ -182,3 +182,80 @@ signoff:
 	$(MAKE) --no-print-directory signoff-2.2 || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
 	echo "signoff: PASS, releases 1.0, 1.1, 2.0, 2.1 and 2.2"
+
+# ---- hand-off of release 2.2
+
+# $(call r22_top_abstract_rule,FOLDER,SETTINGS,RELEASE_21_FOLDER): the finished top's LEF and Liberty,
+# one corner a session. The chip keeps its placement of the top, so the LEF must come out as release
+# 2.1's of the same revision, byte for byte.
+define r22_top_abstract_rule
+$(1)/abstract/stamp: $(1)/finish/stamp $(R22_CHANNEL)/abstract/stamp $(3)/abstract/stamp FORCE
+	@mkdir -p $$(@D)
+	@DESIGN=$(2) STAGE=abstract BUILD_DIR=$(1) FLOW_SDC=$(SDC_r2_iqe_top) \
+	 $$(STAMP) $$@ --name $(2)-abstract-2.2 \
+	   --in flow/r2/abstract.tcl $(R2_TOP_SETTINGS) flow/$(2).tcl $$(R2_FLOW) $$(R2_SDC_FILES_iqe_top) \
+	   $(1)/finish/finish.odb $(1)/finish/iqe_top.spef $$(R22_CHANNEL_VIEWS) $(3)/abstract/iqe_top.lef \
+	   --out $(1)/abstract/iqe_top.lef $(foreach corner,ss tt ff,$(1)/abstract/iqe_top_$(corner).lib) \
+	   -- sh -c 'for corner in SS TT FF; do CORNER=$$$$corner; export CORNER; \
+	     $$(call layout,flow/r2/abstract.tcl,$$(@D)/abstract_$$$$corner.log) || exit 1; done; \
+	     cmp $(3)/abstract/iqe_top.lef $$(@D)/iqe_top.lef \
+	       || { echo "release 2.2: the LEF of $(notdir $(1)) differs from that of release 2.1"; exit 1; }'
+endef
+
+$(eval $(call r22_top_abstract_rule,$(R22_TOP),iqe_top_r2,$(R21_TOP)))
+$(eval $(call r22_top_abstract_rule,$(R22_TOP_REVB),iqe_top_revb_r2,$(R21_TOP_REVB)))
+
+# The partition's sign-off reads release 2.2's own mode files, which source release 2.1's and add
+# FMT's crossing by the spare register's name, so the shared rule's default constraints do not apply.
+R22_RUN_iqe_channel := $(HANDOFF_RUNS)/iqe_channel_r22
+
+$(R22_CHANNEL)/sdc/stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --name iqe_channel-sdc-2.2 \
+	   --in scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/gate_netlist.py $(R22_SDC_FILES_iqe_channel) \
+	   $(R22_RUN_iqe_channel)/layout/final.odb $(foreach corner,$(SDC_CORNERS),$(R22_RUN_iqe_channel)/parasitics/$(corner).spef) \
+	   $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(R22_RUN_iqe_channel)/timing/$(mode)/$(corner)/sta.tsv)) \
+	   --out $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(@D)/iqe_channel_$(mode)_$(call lc,$(corner)).sdc)) \
+	   -- $(PYTHON) scripts/handoff_sdc.py --design iqe_channel --sdc 'constraints/r22/{design}_{mode}.sdc' \
+	     --signoff $(R22_RUN_iqe_channel) --out $(@D) --modes $(SDC_MODES) --corners $(SDC_CORNERS) \
+	     --timer '$(OPENROAD) -no_splash -exit {script}' --jobs $(SDC_JOBS)
+
+$(eval $(call resolved_sdc_rule,$(R22_TOP),iqe_top,$(HANDOFF_RUNS)/iqe_top_r22,$(R22_CHANNEL)/abstract/iqe_channel_{corner}.lib))
+$(eval $(call resolved_sdc_rule,$(R22_TOP_REVB),iqe_top,$(HANDOFF_RUNS)/iqe_top_revb_r22,$(R22_CHANNEL)/abstract/iqe_channel_{corner}.lib))
+
+.PHONY: handoff-2.2 handoff
+
+handoff-2.2: $(R22_CHANNEL)/abstract/stamp $(R22_TOP)/abstract/stamp $(R22_TOP_REVB)/abstract/stamp \
+	$(R22_CHANNEL)/sdc/stamp $(R22_TOP)/sdc/stamp $(R22_TOP_REVB)/sdc/stamp
+	@status=0; \
+	$(PYTHON) scripts/check_lef_access.py $(R22_CHANNEL)/abstract/iqe_channel.lef --macro iqe_channel --tech $(TECH_LEF) || status=1; \
+	for top in iqe_top iqe_top_revb; do \
+	  $(PYTHON) scripts/check_lef_access.py $(R22)/$$top/abstract/iqe_top.lef --macro iqe_top \
+	    --def $(R22)/$$top/finish/finish.def --tech $(TECH_LEF) || status=1; \
+	done; \
+	[ $$status = 0 ]
+	$(PYTHON) scripts/handoff.py --release 2.2 --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF) --revision A B
+	@for revision in A B; do \
+	  (cd $(HANDOFF)/2.2/$$revision && grep -v '^#' MANIFEST | sha256sum -c --quiet) \
+	    && echo "handoff 2.2 $$revision: every file matches MANIFEST" || exit 1; \
+	done
+
+handoff: handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2
+
+# ---- pictures of the metal change
+
+.PHONY: r22-pictures
+
+# The partition is drawn whole. Each top is drawn around the ring master and the two bit clusters,
+# since its new nets run only some 60 um along the channel.
+r22-pictures:
+	@for level in iqe_channel iqe_top iqe_top_revb; do \
+	  folder=$(R22)/$$level/finish; \
+	  [ -f $$folder/finish.def ] || { echo "r22-pictures: no $$folder/finish.def, make r22-gds first"; exit 1; }; \
+	  if [ $$level = iqe_channel ]; then width=700; margin=; blocks=; \
+	  else width=900; margin=10; blocks=$(R22_CHANNEL)/abstract/iqe_channel.lef; fi; \
+	  DEF=$$folder/finish.def USED=$$folder/used_spares.csv IMAGE=$$folder/eco.png WIDTH=$$width MARGIN=$$margin \
+	    BLOCK_LEFS="$$blocks" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS) \
+	    flow/r22/picture.tcl > $$folder/eco_picture.log 2>&1 || { tail -n 20 $$folder/eco_picture.log; exit 1; }; \
+	  grep '^eco picture: [0-9]' $$folder/eco_picture.log || exit 1; \
+	done
