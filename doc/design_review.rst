@@ -10,8 +10,9 @@ model, and D7 from reading the RTL. Rows C1 to C6 came from a reading of
 the closed layouts and their records after the RTL was frozen, and E1 is
 the first change after release 1.0 was handed over. Rows A1 to A9 came from
 a reading of release 2.0's floorplan and clocking (specification, Release
-2.0) by a reviewer who had no part in it, and rows S1 to S5 from a reading
-of release 2.1's job (specification, Release 2.1) in the same way. The bench runs named
+2.0) by a reviewer who had no part in it, rows S1 to S5 from a reading
+of release 2.1's job (specification, Release 2.1) in the same way, and rows
+M1 to M8 from a reading of release 2.2's job (specification, Release 2.2). The bench runs named
 here are the eleven runs of tb/iqe_tb.sv (see tb/README.rst), twelve in
 release 1.1; all of them pass, and the sign-off runs named are recorded in
 runs/.
@@ -408,3 +409,86 @@ runs/.
        cluster stands in revision B's spine at the notch corner, and CI
        validates the three configurations.
      - [frozen] pins, revision B's routing (r24), CI.
+   * - M1
+     - FMT first inverted the sign bit of every word, idle words included, to
+       hold an idle lane at mid-scale. A clk_dsp reset alone clears FMTD and
+       the top's output pipelines to zero, and a ring reset or power-up
+       returns FMT to 0, so the lanes read 0x000 (-2048 in offset binary,
+       the code release 1.1 removed) for about 140 cycles or until software
+       writes CTRL; the top's pipeline registers cannot reset to 1 in metal.
+     - serious
+     - FMT inverts the sign bits of a valid pair's samples only; a word with
+       ``out_tvalid`` low stays zero, as in release 2.1.
+     - Bench runs floor_fmt, rst_dsp_fmt and rst_ring_fmt (FMT on some
+       channels, changed in mid-traffic, each reset alone with FMT = 1,
+       invalid words zero); r27.
+   * - M2
+     - Flat timing stopped on any ``spare_`` register with a live clock, so
+       FMT's two used registers in each copy would stop it in every mode,
+       and its crossing exceptions named only the ring node's DELAY and
+       ENABLE registers.
+     - serious
+     - Flat timing reads the list of used spares, times them as ordinary
+       registers, bounds FMT's crossing as ENABLE's, and still stops on any
+       other live spare.
+     - Flat timing of release 2.2, both modes and revisions (r27).
+   * - M3
+     - The partition's constraints bound the settings crossing by the names
+       of ENABLE's and DELAY's registers, which the used spare does not
+       match, so FMT's crossing would be timed as a same-edge path. Editing
+       that file would rerun every stage of releases 1.0 to 2.1 and leave a
+       constraint that matches nothing there.
+     - serious
+     - Release 2.2 has its own partition constraints (constraints/r22) that
+       add FMT's bound by the spare's name; earlier files stay as they are.
+     - Release 2.2's partition and top sign-offs (crossings, sdc, slack),
+       both modes (r27).
+   * - M4
+     - The spare check as first written fails on any correct change: a
+       used cluster's last register or XOR leaves its tile's registers 17 to
+       25 um from the next one against the held 14 um, and a used spare
+       whose unused inputs stay tied reads as "still tied".
+     - serious
+     - Connections are listed pin by pin; a listed spare fails only on an
+       open output or a listed input still on a tie net; each kind's reach
+       is held to a figure that the plan derives before the run, with
+       release 2.1's figure printed for information.
+     - The spare check on release 2.2's layouts and its failures on bad
+       inputs (r27).
+   * - M5
+     - SDFHx1 has no reset pin. With its scan multiplexer as a load enable,
+       SE selects past the reset, and a CTRL write whose data byte reaches
+       the node in the first cycle of a ring reset loads the data where the
+       RTL, reset first, loads 0; equivalence fails there and the node takes
+       a write during reset.
+     - serious
+     - The plan gives each used register's next-state function, reset
+       first, and its cells; the RTL patch describes the same function on
+       the same clock; SE is ANDed with the register's reset.
+     - Equivalence of release 2.2 at every level; bench run rst_ring_fmt
+       (a CTRL write at a ring reset's first edge is not taken); r27.
+   * - M6
+     - Release 2.1's ECO held only clock wires (28, 57 and 39 other nets
+       rerouted), so other nets could move onto layers that the plan
+       freezes.
+     - minor
+     - The ECO holds every net outside the edit and lets go only the edit's
+       nets and the clock nets that it joins.
+     - No net outside the edit rerouted at any level; [frozen] layers at the
+       tops (r26, r27).
+   * - M7
+     - The master keeps only ``hit`` and ``index``, so 0x08 looks like 0x10
+       and 0x18 in the data cycle, and the decode of 0x08 costs gates that
+       the first count left out.
+     - minor
+     - One spare register decodes the whole address byte of a read of 0x08
+       and marks the data byte; the plan counts its gates (eleven spares at
+       each top).
+     - Bench run ring_revision: REVISION read, written then read, 0x10 and
+       0x18 still 0 (r27).
+   * - M8
+     - The first reason for starting after fill was wrong: the notch-pin
+       extension is metal, which keep = pins holds.
+     - minor
+     - Wording corrected.
+     - [frozen] pins in the tops' sign-offs (r27).

@@ -9,7 +9,8 @@ commit 9901c70; a later change to it needs a reason from a report, a review
 or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
 release 2.0 lays out release 1.1's sources again (r16 to r22), and
-release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25). Each row names the
+release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25), and
+release 2.2 a metal-only change on release 2.1's (r26 and r27). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -412,3 +413,27 @@ work tree that was never committed, and its record says what it held.
      - \-
      - 6,574 die, 90,731 box
      - r25_release_2_1_clean_clone.rst
+   * - r26
+     - 87d96cf
+     - all levels
+     - release 2.2: FMT and REVISION joined from 16, 11 and 11 spares in metal, every other net held; 0 nets rerouted outside the edit; layers M1-M5 (partition), M1-M6 (tops)
+     - +44.1, +42.2, +37.1 (flow)
+     - 0
+     - +10.9, +8.4, +8.9 (flow)
+     - 0
+     - 0 added
+     - 18,993 / 24,382 / 23,991
+     - 6,574 die, 90,731 box
+     - r26_release_2_2_eco.rst
+   * - r27
+     - b7f8d39
+     - all levels
+     - release 2.2: three whole sign-offs SIGNOFF PASS (recorded), make checks-2.2 passes; 75 untouched endpoints moved more than 2 ps (tb/pending)
+     - +49.0, +52.6, +49.3; +49.0, +49.0 (flat)
+     - 0
+     - +10.7, +8.0, +9.0
+     - 0
+     - 0
+     - 18,993 / 24,382 / 23,991
+     - 6,574 die, 90,731 box
+     - r27_release_2_2_signoff.rst
