@@ -3,14 +3,14 @@ Hand-off folder
 
 Chip integration receives one folder for each release and outline
 revision of the top, ``build/handoff/RELEASE/A`` and
-``build/handoff/RELEASE/B`` for releases 1.0, 1.1, 2.0 and 2.1. Each holds the top
+``build/handoff/RELEASE/B`` for releases 1.0, 1.1, 2.0, 2.1 and 2.2. Each holds the top
 and the partition as the sign-off judged them, so the chip can place the
 top as a hard block, time it and merge its GDS. The partition's files are
 the same in both folders of a release, since both revisions hold the same
 partition. What each release after 1.0 changes is given at the end of this page.
 
-``make handoff`` writes every release (``make handoff-1.0``, ``make
-handoff-1.1``, ``make handoff-2.0`` and ``make handoff-2.1`` write one). For release 1.0 it writes the abstracts of the
+``make handoff`` writes every release (``make handoff-1.0`` to ``make
+handoff-2.2`` write one). For release 1.0 it writes the abstracts of the
 top (``make top-abstract``, and ``make top-revb-abstract`` once revision B
 is finished), checks that every pin of each abstract can be reached,
 writes the constraints of each mode and corner and checks them against
@@ -23,8 +23,8 @@ if any built file that the run read (DEF, GDS, the partition's abstract)
 has changed since. The sign-off runs of revision A
 are ``build/signoff/iqe_channel`` and ``build/signoff/iqe_top``, and that
 of revision B's top is ``build/signoff/iqe_top_revb``; release 1.1's runs
-have the same names with ``_eco``, release 2.0's with ``_r2`` and release
-2.1's with ``_r21``. Each folder is finally read back
+have the same names with ``_eco``, release 2.0's with ``_r2``, release
+2.1's with ``_r21`` and release 2.2's with ``_r22``. Each folder is finally read back
 against its manifest.
 
 Contents
@@ -259,3 +259,55 @@ Files                                       Release 2.1
 ``spares/*``                                new
 ``runs/*``, ``doc/*``, ``MANIFEST``         the records and notes of the release
 ==========================================  ====================================================
+
+What release 2.2 changes
+------------------------
+
+``make handoff-2.2`` writes ``build/handoff/2.2/A`` and ``B`` from
+``build/r22`` and the runs ``iqe_channel_r22``, ``iqe_top_r22`` and
+``iqe_top_revb_r22``. Release 2.2 is a metal-only change, so the step writes
+each top's abstract again and stops unless its LEF equals release 2.1's of
+the same revision byte for byte, as the partition's abstract step does for
+the partition. The partition's resolved constraints are written from its
+sign-off files, ``constraints/r22/iqe_channel_func.sdc`` and
+``iqe_channel_shift.sdc``. These source release 2.1's files and bound FMT's
+crossing from the spare register that holds it, so every resolved file of
+the partition names ``spare_c14_reg``.
+
+The spare tables keep release 2.1's six columns, with the same rows and
+values, and gain three:
+
+============  =================================================================
+Column        Meaning
+============  =================================================================
+``used``      ``yes`` for a spare that release 2.2 joined, else ``no``
+``pins``      Pins of the spare that the change joined to signal nets
+``function``  What the spare does now, from the level's ``used_spares.csv``
+============  =================================================================
+
+For example::
+
+   spare_c14_reg,SDFHx1_ASAP7_75t_L,c14,44.118,46.440,N,yes,CLK SE SI D QN,"FMT, clk_ring, loaded by a CTRL write; crossing=settings"
+
+A pin that is not listed stays on its cluster's tie net, or open for an
+output. ``scripts/handoff.py`` reads the nets of every spare pin from the
+final DEF and refuses a revision if the DEF and ``used_spares.csv`` do not
+name exactly the same joined pins on the same nets. Compared with release
+2.1's folder of the same revision:
+
+==========================================  ====================================================
+Files                                       Release 2.2
+==========================================  ====================================================
+``lef/*``, ``pins/*``                       the same bytes
+``gds/*``                                   changed on M1 to M5 and V1 to V4 in the partition,
+                                            and on M1 to M6 and V1 to V5 at the top
+``netlist/*``, ``spef/*``                   changed: the joined spares' nets, with no cell added
+``lib/*``, ``sdc/*``                        written again from the new layouts
+                                            (doc/integration.rst, Release 2.2)
+``spares/*``                                three more columns, as above
+``runs/*``, ``doc/*``, ``MANIFEST``         the records and notes of the release
+==========================================  ====================================================
+
+From the three passing runs of r27, ``make handoff-2.2`` writes both
+folders and reads them back against their manifests. Their LEF and pin
+tables are release 2.1's, byte for byte.

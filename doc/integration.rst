@@ -262,3 +262,99 @@ power figure.
 Release 2.1 is signed off: its three sign-offs end in ``SIGNOFF PASS``,
 with every own check passing in both revisions (r24), and a clean clone of
 its release commit repeats them (r25).
+
+Release 2.2
+-----------
+
+Release 2.2 adds two functions to release 2.1 in the metal layers alone,
+made from its spare cells: CTRL bit 1 (FMT) in every channel, which gives
+offset binary output samples, and the ring master's read-only REVISION
+register at 0x08, which reads 0x22. For the chip it is a drop-in
+replacement of release 2.1. The outline, every pin, both levels' LEF and
+the place and master of every cell stay as they are, and only the masks
+from M1 to M6 change.
+
+==================================  ==========================================================
+Item                                Release 2.2 against release 2.1
+==================================  ==========================================================
+Outline, pins, pin order, LEF       unchanged at both levels (byte for byte)
+Cells                               none added, removed, moved or resized, fill included
+Masks that change                   M1 to M5 and V1 to V4 in the partition; M1 to M6 and
+                                    V1 to V5 at the top
+Masks kept                          the base layers at both levels, and V6 and M7 at the top
+Spares used                         16 of the 260 spare and tie cells in each partition
+                                    (5 of its 26 clusters); 11 at each top, of 470 in
+                                    revision A and 440 in revision B (3 clusters)
+Nets rerouted                       the change's own: 38 in the partition, 28 at each top;
+                                    no other net (r26)
+Clock trees                         the same cells; the spare registers that hold FMT, its
+                                    clk_dsp copy and the top's REVISION read flag are new
+                                    sinks on existing clock nets
+GDS, netlists, SPEF                 changed on the masks above
+Liberty views                       written again; at SS the setup entries of ``ring_in_*``
+                                    rise by up to 42 ps in the partition and 84 ps (A) or
+                                    46 ps (B) at the top, and clk_ring's minimum period by
+                                    up to 14 ps in the partition and 35 ps at the top.
+                                    Every other entry moves by 3.2 ps at most
+Partition's resolved constraints    also bound FMT's crossing into clk_dsp (below)
+Setup at SS, hold at FF, top        +52.6 and +8.0 ps (A, as in release 2.1), +49.3 and
+                                    +9.0 ps (B, hold was +8.8) (r27)
+Power, static drop                  unchanged: 206.1 mW, 1.13% at the top (r27)
+==================================  ==========================================================
+
+The base layers are every layer that the cells draw, so nothing below M1
+changes. Inside the top's GDS the partitions change on their own masks, and
+the top's own wiring reaches M6 and V5 in one net of revision A and two of
+revision B. The ring inputs' setup entries grow because FMT and the REVISION
+read flag now take ``ring_in_data`` through new gates. These ports have a
+4 ns budget in the 10 ns clk_ring cycle, and every new path keeps more than
+5 ns of setup (specification, Release 2.2).
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+=====================  =======  ===============================  =================================================
+Register               Address  Releases 1.0 to 2.1              Release 2.2
+=====================  =======  ===============================  =================================================
+CTRL, bit 1 (FMT),     0x01     not held, reads 0, a write of    RW, reset 0; 1 gives offset binary output
+channel nodes 1 to 8            it is ignored                    samples, 0 two's complement
+REVISION, master       0x08     not listed, reads 0x00           R, reads 0x22 (major 2 in bits 7:4, minor 2 in
+(node 0)                                                         bits 3:0); a write is ignored
+=====================  =======  ===============================  =================================================
+
+Software tells a release 2.2 part from an earlier one by reading REVISION.
+FMT travels with the channel settings, so a CTRL write changes ENABLE and
+the format at the same clk_dsp edge, and a clk_ring reset returns FMT to
+0. With FMT at 0 the output is as in release 2.1, so a chip that keeps
+two's complement needs no change in its software. doc/interface.rst gives
+the sample format, the transfer timing and the resets.
+
+FMT's register runs on clk_ring and its copy on clk_dsp, and the path
+between them is a crossing bounded as ENABLE's is, at 1 ns without clock
+latency. The partition's resolved constraints carry the bound from
+``spare_c14_reg``, the spare register that holds FMT, so a chip that times
+the block flat must keep that instance name. The used spare registers are
+on no scan chain, so the chains keep their flops, order and lengths.
+Scan covers none of the faults in these registers and in the gates that
+feed only them (specification, Release 2.2).
+
+Spares left
+~~~~~~~~~~~
+
+The spares that release 2.2 used are in the partition's clusters c03, c04,
+c09, c14 and c15, in revision A's c16, c17 and c18, and in revision B's
+c11, c12 and c13. The other 21 clusters of the partition and 44 (A) and 41
+(B) of the top are complete as release 2.1 left them. Each level's spare
+table in the hand-off marks the used spares with their joined pins and
+function, and still lists every unused one, so a later fix starts from it.
+Every unused input stays on its cluster's tie net. NOR2 is the kind that
+the partition used most (5 of 26), and an unused spare of every kind is
+still left in at least 21 of its clusters, and in at least 44 (A) or 41
+(B) of the top's.
+
+Release 2.2's three sign-offs end in ``SIGNOFF PASS`` on the working
+build, and every own check passes in both revisions (r27). It is not yet
+signed off: its clean-clone run is not recorded, and one target of its
+own, setup within 2 ps of release 2.1 on paths off the change, is unmet
+on 75 endpoints far from failing (r27). Both tops' abstracts, written
+from its layouts (r26), have LEF equal to release 2.1's.

@@ -19,6 +19,8 @@ TOP = "iqe_top"
 # Build folders and sign-off runs of each release. A level's views, GDS and resolved constraints lie
 # in its view folder, its finished DEF in its layout folder. Release 1.1 is an ECO of the partition
 # alone, so the tops keep release 1.0's layouts and take new views and GDS over the changed partition.
+# Release 2.2's spare lists also mark the spares that its metal change joined, from the level's
+# used_spares.csv beside its finished DEF.
 RELEASES = {
     "1.0": {
         "partition": {"layout": "iqe_channel", "views": "iqe_channel", "signoff": "iqe_channel"},
@@ -40,6 +42,13 @@ RELEASES = {
         "A": {"layout": "r21/iqe_top", "views": "r21/iqe_top", "signoff": "iqe_top_r21"},
         "B": {"layout": "r21/iqe_top_revb", "views": "r21/iqe_top_revb", "signoff": "iqe_top_revb_r21"},
         "spares": True,
+    },
+    "2.2": {
+        "partition": {"layout": "r22/iqe_channel", "views": "r22/iqe_channel", "signoff": "iqe_channel_r22"},
+        "A": {"layout": "r22/iqe_top", "views": "r22/iqe_top", "signoff": "iqe_top_r22"},
+        "B": {"layout": "r22/iqe_top_revb", "views": "r22/iqe_top_revb", "signoff": "iqe_top_revb_r22"},
+        "spares": True,
+        "used_spares": True,
     },
 }
 REVISIONS = ("A", "B")
@@ -239,8 +248,56 @@ def pin_order(def_path, csv_path):
     return len(rows)
 
 
-def spare_list(def_path, csv_path):
-    """Every spare cell of a DEF (instances named spare_*), with its cell and place, as CSV."""
+USED_COLUMNS = ["instance", "cell", "pin", "net", "function"]
+
+
+def used_spares(path):
+    """Spare pins that a metal change joined, by instance: the cell, each pin's net and the functions."""
+    used = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != USED_COLUMNS:
+            sys.exit(f"handoff: {path} does not have the columns {', '.join(USED_COLUMNS)}")
+        for line, row in enumerate(reader, 2):
+            if None in row or any(not row[name] for name in USED_COLUMNS):
+                sys.exit(f"handoff: {path} line {line} is not one full row")
+            spare = used.setdefault(row["instance"], {"cell": row["cell"], "pins": {}, "functions": []})
+            if spare["cell"] != row["cell"]:
+                sys.exit(f"handoff: {path} line {line} gives {row['instance']} a second cell, {row['cell']}")
+            if row["pin"] in spare["pins"]:
+                sys.exit(f"handoff: {path} line {line} lists {row['instance']}/{row['pin']} again")
+            spare["pins"][row["pin"]] = row["net"]
+            if row["function"] not in spare["functions"]:
+                spare["functions"].append(row["function"])
+    if not used:
+        sys.exit(f"handoff: {path} lists no used spare")
+    return used
+
+
+def spare_connections(text, def_path):
+    """Net of every spare pin that the DEF's NETS section joins, as {(instance, pin): net}."""
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"handoff: {def_path} has no NETS section")
+    connections = {}
+    for statement in section.group(1).split(";"):
+        if "spare_" not in statement:
+            continue
+        head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        name = re.match(r"\s*-\s+(\S+)", head)
+        if not name:
+            sys.exit(f"handoff: unreadable net in {def_path}: {head.strip()[:80]}")
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance.startswith("spare_"):
+                connections[(instance, pin)] = name.group(1).replace("\\", "")
+    return connections
+
+
+def spare_list(def_path, csv_path, used=None):
+    """Every spare cell of a DEF (instances named spare_*), with its cell and place, as CSV. With the
+    list of used spares, each row also says whether a metal change joined the spare, on which pins
+    and for what. The DEF must join exactly the listed pins to the listed nets, and leave every
+    other spare pin on its cluster's tie nets or open."""
     with open(def_path) as handle:
         text = handle.read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -259,9 +316,40 @@ def spare_list(def_path, csv_path):
                      f"{int(place.group(2)) / units:.3f}", place.group(3)])
     if not rows:
         sys.exit(f"handoff: {def_path} holds no spare cell")
+    header = ["instance", "cell", "cluster", "x_um", "y_um", "orientation"]
+
+    if used is not None:
+        header += ["used", "pins", "function"]
+        joined = {}
+        for (instance, pin), net in spare_connections(text, def_path).items():
+            cluster = instance.split("_")[1]
+            if net not in (f"spare_{cluster}_lo", f"spare_{cluster}_hi"):
+                joined.setdefault(instance, {})[pin] = net
+        cells = {row[0]: row[1] for row in rows}
+        problems = [f"{instance} is listed as used but is no spare of the DEF" for instance in used if instance not in cells]
+        problems += [f"{instance} is {cells[instance]} in the DEF, not {spare['cell']}"
+                     for instance, spare in used.items() if instance in cells and cells[instance] != spare["cell"]]
+        for instance in sorted(set(used) | set(joined)):
+            listed = used.get(instance, {}).get("pins", {})
+            found = joined.get(instance, {})
+            for pin in sorted(set(listed) | set(found)):
+                if listed.get(pin) != found.get(pin):
+                    problems.append(f"{instance}/{pin} is on {found.get(pin, 'its tie net or open')} in the DEF, "
+                                    f"{'on ' + listed[pin] if pin in listed else 'not listed'} in the used spares")
+        if problems:
+            for problem in problems:
+                print(f"handoff: {def_path}: {problem}")
+            sys.exit(f"handoff: {def_path} and its list of used spares disagree, see the lines above")
+        for row in rows:
+            spare = used.get(row[0])
+            if spare:
+                row += ["yes", " ".join(spare["pins"]), " / ".join(spare["functions"])]
+            else:
+                row += ["no", "", ""]
+
     with open(csv_path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "cell", "cluster", "x_um", "y_um", "orientation"])
+        writer.writerow(header)
         writer.writerows(sorted(rows))
     return len(rows)
 
@@ -292,8 +380,12 @@ def assemble(release, revision, build, signoff_root, out):
     files["doc/handoff.rst"] = "doc/handoff.rst"
     definitions = {PARTITION: f"{build}/{partition['layout']}/finish/finish.def",
                    TOP: f"{build}/{top['layout']}/finish/finish.def"}
+    used_lists = {}
+    if RELEASES[release].get("used_spares"):
+        used_lists = {level: os.path.join(os.path.dirname(path), "used_spares.csv") for level, path in definitions.items()}
 
-    problems += [f"{source} is missing" for source in sorted(set(files.values()) | set(definitions.values()))
+    problems += [f"{source} is missing" for source in
+                 sorted(set(files.values()) | set(definitions.values()) | set(used_lists.values()))
                  if not os.path.exists(source)]
     if not problems:
         problems += check_signoff(partition_run, build, definitions[PARTITION], files[f"gds/{PARTITION}.gds"])
@@ -316,8 +408,14 @@ def assemble(release, revision, build, signoff_root, out):
     if RELEASES[release].get("spares"):
         os.makedirs(os.path.join(folder, "spares"))
         for level, def_path in definitions.items():
-            count = spare_list(def_path, os.path.join(folder, "spares", f"{level}.csv"))
-            print(f"handoff {release} {revision}: {count} spare cells of {level} from {def_path}")
+            if level in used_lists:
+                used = used_spares(used_lists[level])
+                count = spare_list(def_path, os.path.join(folder, "spares", f"{level}.csv"), used)
+                print(f"handoff {release} {revision}: {count} spare cells of {level} from {def_path}, "
+                      f"{len(used)} used in {used_lists[level]}")
+            else:
+                count = spare_list(def_path, os.path.join(folder, "spares", f"{level}.csv"))
+                print(f"handoff {release} {revision}: {count} spare cells of {level} from {def_path}")
 
     listed = sorted(os.path.relpath(os.path.join(root, name), folder)
                     for root, _, names in os.walk(folder) for name in names)
