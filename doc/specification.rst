@@ -708,11 +708,13 @@ joined clock nets and several of its edited nets (``net681``, the rotator's
 sign-bit nets, ``_02906_``) run on M4 and M5, so its change reaches M1 to M5
 and V1 to V4, and no partition layer is frozen. At the tops the router may
 reach every layer, so that edited nets that climb to M6 and M7 keep those
-wires, and the global route gets no room on M6 and M7. The REVISION read
-flag still runs 55 um along the spine to bit 5's cluster, and the router
-takes M6 for it in both revisions (it also taps ``_08200_`` on its M6 wire in
-revision B). The tops' change may therefore use M1 to M6 and V1 to V5, and
-their [frozen] tables hold V6 and M7. The stage stops if any other layer
+wires, and the global route gets no room on M6 and M7. The router still
+takes M6 for one run of 25 to 55 um along the spine in each revision: in
+revision A for ``_08196_``, from the master to bit 1's cluster, and in
+revision B for the REVISION read flag on its way to bit 5's cluster, where
+it also taps ``_08200_`` on that net's own M6 wire. The tops' change may
+therefore use M1 to M6 and V1 to V5, and their [frozen] tables hold V6 and
+M7. The stage stops if any other layer
 changes. Every level keeps its base layers, which the [frozen] tables hold
 with ``base_layers``.
 

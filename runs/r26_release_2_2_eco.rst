@@ -89,10 +89,14 @@ The stage ran eight times on the working build before the layouts above.
    start's markers.
 6. With the top layer at M5, revision B's edited nets that climb to M6 and
    M7 were drawn anew, which changed M6, M7, V5 and V6. With the top layer
-   at M7 and no global-routing room on M6 and M7, the read flag's 55 um run
-   to bit 5's cluster still took M6 in both revisions, and revision B's
-   ``_08200_`` gained a via onto its M6 wire. The tops' plan therefore names
-   M1 to M6 and V1 to V5, and freezes V6 and M7.
+   at M7 and no global-routing room on M6 and M7, the router still took M6
+   for one long run in each revision: ``_08196_`` from the master to bit 1's
+   cluster in revision A, and the read flag to bit 5's cluster in revision
+   B, where ``_08200_`` also gained a via onto its own M6 wire. The tops'
+   plan therefore names M1 to M6 and V1 to V5, and freezes V6 and M7. The
+   comment in ``flow/r22/plan.tcl`` names the read flag for both revisions;
+   in revision A the M6 wire is ``_08196_``'s, as a wiring comparison of the
+   two DEFs shows.
 
 Not done: a plan that keeps M5 in the partition. It would need taps and
 clocks whose nets have no wire above M3 (the settings gate's clock has one

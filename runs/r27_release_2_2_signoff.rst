@@ -124,8 +124,19 @@ bench and passes on release 2.2's; ``rst_dsp_fmt``, ``rst_ring_fmt``,
 
 On the routed netlists, the sign-off's gate simulation of release 2.2 passes
 every run at both levels from three random starts and from all ones
-(``gatesim 24 of 24``). The same bench on release 2.1's routed netlists is
-in the section below.
+(``gatesim 24 of 24``). For release 2.1, copies of the two 2.2
+configurations pointed at release 2.1's synthesized and routed netlists
+(kept outside the repository) were run with ``--only gatesim``. The
+partition's fails on every run that holds a release 2.2 scenario and passes
+the seven others; the top's, whose partitions come from the patched RTL,
+fails only on REVISION::
+
+   iqe_channel on 2.1's netlists: FAIL  gatesim      14 of 24 items passed
+     fail synth/test=floor_fmt ... final/test=floor_fmt: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+       ERROR dsp cycle 1052 channel 1: expected 1 800800800800, observed 1 000000000000
+     (the same for workload, rst_dsp_fmt, rst_ring_fmt and ring_revision, synth and final)
+   iqe_top on 2.1's netlists: FAIL  gatesim      22 of 24 items passed
+     fail synth/test=ring_revision ... final/test=ring_revision: BENCH FAIL, after: ERROR ring cycle 94: expected 1 22, observed 1 00
 
 Setup of paths that the change does not touch
 ---------------------------------------------
