@@ -161,8 +161,26 @@ The one in the partition is ``u_ring_node.profile_data[17]``'s scan input
 (-2.1 ps, clk_ring). At the tops the others moved -7.9 to +2.3 ps (A) and
 -4.6 to -2.2 ps (B); they are input and output pipeline registers in the
 spine, the master's settings and ``ring_out``, the nearest to failing with
-+495 ps. A check of one of them (``u_out_pipe_6.stage1_data[2]``, from the
-top's dsp reset register) found its net capacitances unchanged, so the cause
-is not found. The target "within 2 ps of release 2.1 on every path that the
-change does not touch" is therefore not shown for these 75 endpoints; the
-row stands in tb/pending. Each level's worst setup moved by 0.6 ps or less.
++495 ps.
+
+To find the cause, the worst path of each of these top endpoints was
+reported in the router's timer on each release's database with the
+sign-off's own parasitics (``SS.spef``), which gives the sign-off's slacks
+again (for ``u_out_pipe_6.stage1_data[2]``, +658.05 and +655.75 ps against
+the sign-off's +658.07 and +655.78). On every path compared, 63 in all, a
+net outside the edit carries more capacitance in release 2.2 while its own
+wires are unchanged: a data net in 36 paths, only clock-tree nets in 27.
+Two examples::
+
+   u_in_pipe_4.stage2_data[12]/D  rebuffer1528/Y   7.81 fF -> 10.05 fF   path -7.6 ps
+   u_out_pipe_6.stage1_data[2]/D  rebuffer4885/Y   9.23 fF ->  9.81 fF   path -2.3 ps
+
+The change's new wires in the spine (the REVISION read flag and its taps,
+55 um along the channel) add coupling capacitance to the wires beside
+them, which the sign-off's extraction counts. These paths carry no net of
+the change, but the change's wires touch them physically. The 2 ps target
+is therefore not met for 75 endpoints if coupling does not count as a
+touch, and the row stands in tb/pending with that reading. The way to meet
+it is to keep the new wires away from others (a wider spacing rule on the
+edit's nets) and route again; that was not tried. Each level's worst setup
+moved by 0.6 ps or less.
