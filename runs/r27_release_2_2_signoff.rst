@@ -180,7 +180,26 @@ The change's new wires in the spine (the REVISION read flag and its taps,
 them, which the sign-off's extraction counts. These paths carry no net of
 the change, but the change's wires touch them physically. The 2 ps target
 is therefore not met for 75 endpoints if coupling does not count as a
-touch, and the row stands in tb/pending with that reading. The way to meet
-it is to keep the new wires away from others (a wider spacing rule on the
-edit's nets) and route again; that was not tried. Each level's worst setup
-moved by 0.6 ps or less.
+touch, and the row stands in tb/pending with that reading. Each level's worst setup moved by 0.6 ps or less.
+
+One attempt was made as a trial outside the release, at revision A's top:
+the same stage with a spacing rule of twice the minimum on M2 to M6
+(``create_ndr -spacing {M2:M6 *2}``) given to the eleven new nets. It
+routed with no violation and no other net rerouted. Compared in the
+router's own timer and extraction (which reads 24 of the 63 endpoints as
+moved by more than 2 ps in release 2.2):
+
+==============================================  ==============  ==============
+The 63 endpoints, router's timer                Release 2.2     Trial
+==============================================  ==============  ==============
+Moved by more than 2 ps against release 2.1     24              23
+Largest move                                    -7.3 ps         -3.3 ps
+``u_in_pipe_4.stage2_data[12]``                 -7.3 ps         -0.1 ps
+``u_in_pipe_3.stage3_data[31]``                 -3.3 ps         -3.3 ps
+==============================================  ==============  ==============
+
+The rule cures the one endpoint beside a new net's long run, but most of
+the others lie beside the new branches of edited nets, which keep their old
+wires and so cannot take the rule, or beside clock nets. Two more attempts
+(the rule on the edited nets' new branches by redrawing those nets whole,
+and routing the long runs on a layer with room to spare) remain.
