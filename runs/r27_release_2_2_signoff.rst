@@ -182,24 +182,36 @@ the change, but the change's wires touch them physically. The 2 ps target
 is therefore not met for 75 endpoints if coupling does not count as a
 touch, and the row stands in tb/pending with that reading. Each level's worst setup moved by 0.6 ps or less.
 
-One attempt was made as a trial outside the release, at revision A's top:
-the same stage with a spacing rule of twice the minimum on M2 to M6
-(``create_ndr -spacing {M2:M6 *2}``) given to the eleven new nets. It
-routed with no violation and no other net rerouted. Compared in the
-router's own timer and extraction (which reads 24 of the 63 endpoints as
-moved by more than 2 ps in release 2.2):
+Three attempts were made as trials outside the release, at revision A's
+top, each the same stage with one change, and compared with release 2.1 in
+the router's own timer and extraction (which reads 24 of the 63 endpoints
+as moved by more than 2 ps in release 2.2):
 
-==============================================  ==============  ==============
-The 63 endpoints, router's timer                Release 2.2     Trial
-==============================================  ==============  ==============
-Moved by more than 2 ps against release 2.1     24              23
-Largest move                                    -7.3 ps         -3.3 ps
-``u_in_pipe_4.stage2_data[12]``                 -7.3 ps         -0.1 ps
-``u_in_pipe_3.stage3_data[31]``                 -3.3 ps         -3.3 ps
-==============================================  ==============  ==============
+1. A spacing rule of twice the minimum on M2 to M6
+   (``create_ndr -spacing {M2:M6 *2}``) on the eleven new nets. It cures the
+   one endpoint beside a new net's long run (``u_in_pipe_4.stage2_data[12]``,
+   -7.3 to -0.1 ps), but the others lie beside the new branches of edited
+   nets, which keep their old wires and so cannot take the rule.
+2. The rule on every edited net but the clock and tie nets, each drawn anew
+   whole. The moves vanish, but the router took M7 for new wires, outside
+   the plan's layers.
+3. As 2, with the router's top layer at M6. The layers stay within the
+   plan's (M1 to M6, V1 to V5), no other net is rerouted, and the worst
+   setup is +42.14 ps in the router's timer (release 2.2: +42.15 ps).
 
-The rule cures the one endpoint beside a new net's long run, but most of
-the others lie beside the new branches of edited nets, which keep their old
-wires and so cannot take the rule, or beside clock nets. Two more attempts
-(the rule on the edited nets' new branches by redrawing those nets whole,
-and routing the long runs on a layer with room to spare) remain.
+==============================================  ==============  ========  ========  ========
+Endpoints, router's timer, revision A           Release 2.2     Trial 1   Trial 2   Trial 3
+==============================================  ==============  ========  ========  ========
+Of the 63: moved more than 2 ps                 24              23        0         0
+Of the 63: largest move                         -7.3 ps         -3.3 ps   -1.8 ps   -0.5 ps
+All moved more than 2 ps, off the change        24              \-        \-        0
+==============================================  ==============  ========  ========  ========
+
+Trial 3 meets the target at revision A in the router's timer, with 58
+moved endpoints that all carry a net of the change or are partition pins.
+The same stage at revision B changed M7, because ``_08200_``, which
+revision B's change taps, has wire on M7 and is drawn anew; it needs a tap
+on a copy of that signal without upper wires, or M7 in its plan. Trial 3
+was not run through the sign-off, at the partition or at revision B, and is
+not in release 2.2, whose clean clone was already running; it is the next
+step for the target.
