@@ -4,7 +4,7 @@ Release history
 Menai-IQE is released from main. Each release is the layout of one commit,
 signed off by a ``make signoff`` in a clean clone of the commit named
 below, and stays buildable after later releases (``make signoff-1.0`` to
-``make signoff-2.1``, ``make handoff-1.0`` to ``make handoff-2.1``). Each
+``make signoff-2.2``, ``make handoff-1.0`` to ``make handoff-2.2``). Each
 release's targets, results and notes are kept here as they stood when it
 was signed off, every figure with the run that measured it. The records are
 in runs/, and README.rst carries the newest release's figures.
@@ -16,6 +16,7 @@ Release  Layouts         Signed off           Change
 1.1      b7ca35d         97f6dd7 (r15)        The rotator clamps to -2047 .. +2047, an ECO of 1.0's partition
 2.0      da34ebc         da34ebc (r22)        1.1's design laid out again on a smaller partition and L
 2.1      cdbd396         cdbd396 (r25)        Spare-cell clusters and revision A's hold trim, an ECO of 2.0's layouts
+2.2      b7f8d39         not yet              FMT and REVISION in metal through 2.1's spares (README.rst)
 =======  ==============  ===================  ============================================
 
 Release 1.0
