@@ -209,9 +209,15 @@ All moved more than 2 ps, off the change        24              \-        \-    
 
 Trial 3 meets the target at revision A in the router's timer, with 58
 moved endpoints that all carry a net of the change or are partition pins.
-The same stage at revision B changed M7, because ``_08200_``, which
-revision B's change taps, has wire on M7 and is drawn anew; it needs a tap
-on a copy of that signal without upper wires, or M7 in its plan. Trial 3
-was not run through the sign-off, at the partition or at revision B, and is
-not in release 2.2, whose clean clone was already running; it is the next
-step for the target.
+At revision B the same stage changed M7. Four of its edited nets
+(``_08200_``, ``_08233_``, ``net10331``, ``net5800``) have wire on M6 or
+M7: with the router's top layer at M6 they are drawn anew without their M7
+wires, and with it at M7 and those four kept as they were, the new wires
+of the others took M7. Revision B needs taps whose nets stay below M6, or
+M7 in its plan. At the partition, where all layers are in the plan, the
+same rule leaves one endpoint off the change moved by more than 2 ps in the
+router's timer (``u_delay_line.out_pair[28]``, +3.6 ps, a gain), against
+none for release 2.2 in that timer (the sign-off reads one, -2.1 ps).
+None of these trials went through the sign-off, and none is in release
+2.2, whose clean clone was already running; they are the next step for
+the target.
