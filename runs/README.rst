@@ -10,7 +10,7 @@ or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
 release 2.0 lays out release 1.1's sources again (r16 to r22), and
 release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25), and
-release 2.2 a metal-only change on release 2.1's (r26 and r27). Each row names the
+release 2.2 a metal-only change on release 2.1's (r26 to r28). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -437,3 +437,15 @@ work tree that was never committed, and its record says what it held.
      - 18,993 / 24,382 / 23,991
      - 6,574 die, 90,731 box
      - r27_release_2_2_signoff.rst
+   * - r28
+     - b7f8d39
+     - all levels
+     - make signoff, clean clone, releases 1.0 to 2.2: fifteen SIGNOFF PASS, every own check passing, 28 DEF and GDS files and two LEFs byte-identical to the working build
+     - +49.0, +52.6, +49.3 (2.2)
+     - 0
+     - +10.7, +8.0, +9.0 (2.2)
+     - 0
+     - 0
+     - \-
+     - 6,574 die, 90,731 box
+     - r28_release_2_2_clean_clone.rst
