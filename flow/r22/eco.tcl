@@ -96,6 +96,20 @@ foreach name $edited_nets {
   }
 }
 
+# Edited nets with wire on a layer outside the plan's keep their wires. Their shapes on those layers
+# are taken here, since the incremental global route takes parts of an edited net's wire off.
+set kept_nets {}
+set kept_shapes {}
+foreach name $edited_nets {
+  if {$name in $clock_names || [regexp {^spare_c\d+_(lo|hi)$} $name]} continue
+  set frozen [wire_boxes [$block findNet $name] $eco_mask_layers]
+  if {[llength $frozen]} {
+    puts "eco: $name keeps its wire, which has [llength $frozen] shapes on kept layers"
+    lappend kept_nets $name
+    lappend kept_shapes {*}$frozen
+  }
+}
+
 global_route -end_incremental
 
 # Every net outside the edit keeps its wires, held as special wires while the router runs. The new
@@ -116,9 +130,26 @@ foreach name $edited_nets {
   }
 }
 
+# The change's wires keep twice the minimum spacing from other wires, so that the nets beside them
+# take no more coupling capacitance than in release 2.1. Each edited net but the clock and tie nets is
+# drawn anew with that rule, but for those that keep their wires.
 lassign $eco_route_layers bottom top
+create_ndr -name r22_apart -spacing "$eco_spacing_layers *2"
+foreach name $edited_nets {
+  if {$name in $clock_names || $name in $kept_nets || [regexp {^spare_c\d+_(lo|hi)$} $name]} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  assign_ndr -ndr r22_apart -net $name
+}
+
+# A kept layer within the router's reach is blocked while it runs, but for the kept wires on it.
+set blocks [block_layers [lmap layer [route_layers $bottom $top] { expr {$layer in $eco_mask_layers ? [continue] : $layer} }] \
+  $kept_shapes]
+puts "eco: [llength $blocks] blockages on kept layers"
+
 set drc [file join $stage_dir drc.rpt]
 detailed_route -output_drc $drc -verbose 1 -bottom_routing_layer $bottom -top_routing_layer $top
+foreach obstruction $blocks { odb::dbObstruction_destroy $obstruction }
 release_wires $held [dict keys $held]
 connect_supplies
 check_supplies

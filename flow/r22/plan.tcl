@@ -6,10 +6,15 @@
 
 # Mask layers that each level's change may reach. The partition's joined clock nets and several
 # edited nets run on M4 and M5, and the router redraws the whole of a net that has wire above its top
-# layer, so the partition's change can keep none of its five metals. At the tops the router keeps
-# every layer, so that the edited nets that climb to M6 and M7 keep those wires, and the global route
-# gets no room on M6 and M7. The read flag's 55 um run along the spine to bit 5's cluster still takes
-# M6 in both revisions, so M7 alone is kept. The stage stops on a change to any other layer.
+# layer, so the partition's change can keep none of its five metals. At the tops the global route gets
+# no room on M6 and M7, and M7 is kept. Revision A's router stops at M6. One edited net of revision B,
+# _08200_, has wire on M7, which it keeps: its router reaches M7, and M7 is blocked outside that wire.
+# The read flag's 55 um run along the spine to bit 5's cluster takes M6 in both revisions. The stage
+# stops on a change to any other layer.
+#
+# Every edited net but the clock and tie nets, and those that keep a wire on a kept layer, is drawn
+# anew with twice the minimum spacing on eco_spacing_layers, so that the wires that it passes take
+# no more coupling than in release 2.1 (the target on paths off the change).
 
 # the spare's use, by instance, for the list of used spares
 set spare_functions {}
@@ -19,6 +24,7 @@ switch $::env(DESIGN) {
     set eco_mask_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5}
     set eco_route_layers {M2 M5}
     set eco_closed_layers {}
+    set eco_spacing_layers M2:M5
     set spare_functions {
       spare_c14_reg   "FMT, clk_ring, loaded by a CTRL write; crossing=settings"
       spare_c14_nor2  "FMT load enable: CTRL write and out of reset"
@@ -102,8 +108,9 @@ switch $::env(DESIGN) {
   iqe_top_r2 -
   iqe_top_revb_r2 {
     set eco_mask_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6}
-    set eco_route_layers {M2 M7}
+    set eco_route_layers [expr {$::env(DESIGN) eq "iqe_top_r2" ? {M2 M6} : {M2 M7}}]
     set eco_closed_layers {M6 M7}
+    set eco_spacing_layers M2:M6
     # register cluster beside the master's frame registers, then the clusters beside node_out_data
     # bits 1 and 5
     if {$::env(DESIGN) eq "iqe_top_r2"} {

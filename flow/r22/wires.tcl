@@ -102,3 +102,90 @@ proc violation_markers {report} {
   if {$marker ne ""} { lappend markers [string trim $marker] }
   return [lsort $markers]
 }
+
+# shapes of a net's wire on layers outside a list, each as {layer xmin ymin xmax ymax}, vias by layer
+proc wire_boxes {net layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set boxes {}
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $shapes $wire
+  while {[odb::dbWireShapeItr_next $shapes $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in $layers} continue
+        lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in $layers} continue
+      lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  odb::delete_dbWireShapeItr $shapes
+  odb::delete_dbShape $shape
+  return $boxes
+}
+
+# routing layers from one to another, upward
+proc route_layers {bottom top} {
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $bottom] getRoutingLevel]
+  set high [[$tech findLayer $top] getRoutingLevel]
+  set names {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $low && $level <= $high} { lappend names [$layer getName] }
+  }
+  return $names
+}
+
+# Blockages over the die on each layer of a list, but for windows round the given shapes on it (a
+# fifth of a micron wider than each shape all round), in bands between the windows' edges. Returns them.
+proc block_layers {layers shapes} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set margin [$block micronsToDbu 0.2]
+  set obstructions {}
+  foreach name $layers {
+    set windows {}
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ne $name} continue
+      lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+      foreach y [list [lindex $window 1] [lindex $window 3]] {
+        if {$y > [$die yMin] && $y < [$die yMax]} { lappend edges $y }
+      }
+    }
+    set edges [lsort -integer -unique $edges]
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+      set cuts {}
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {$y0 < $top && $y1 > $bottom} { lappend cuts [list $x0 $x1] }
+      }
+      set left [$die xMin]
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut x0 x1
+        if {$x0 > $left} {
+          lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $left $bottom $x0 $top]
+        }
+        set left [expr {max($left, $x1)}]
+      }
+      if {$left < [$die xMax]} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $left $bottom [$die xMax] $top]
+      }
+    }
+  }
+  return $obstructions
+}
