@@ -706,17 +706,37 @@ The router keeps what it can of an edited net's wires, but it redraws the
 whole of a net that has wire above its top routing layer. The partition's
 joined clock nets and several of its edited nets (``net681``, the rotator's
 sign-bit nets, ``_02906_``) run on M4 and M5, so its change reaches M1 to M5
-and V1 to V4, and no partition layer is frozen. At the tops the router may
-reach every layer, so that edited nets that climb to M6 and M7 keep those
-wires, and the global route gets no room on M6 and M7. The router still
-takes M6 for one run of 25 to 55 um along the spine in each revision: in
-revision A for ``_08196_``, from the master to bit 1's cluster, and in
-revision B for the REVISION read flag on its way to bit 5's cluster, where
-it also taps ``_08200_`` on that net's own M6 wire. The tops' change may
-therefore use M1 to M6 and V1 to V5, and their [frozen] tables hold V6 and
-M7. The stage stops if any other layer
-changes. Every level keeps its base layers, which the [frozen] tables hold
-with ``base_layers``.
+and V1 to V4, and no partition layer is frozen. The tops' change may use M1
+to M6 and V1 to V5, and their [frozen] tables hold V6 and M7: the global
+route gets no room on M6 and M7, and revision A's router stops at M6. One
+edited net of revision B, ``_08200_`` (tapped on its own M6 wire by the
+REVISION read flag on its way to bit 5's cluster), has two short M7 jogs.
+That net keeps its wire, so revision B's router reaches M7, and the stage
+blocks M7 over the whole top but for windows 0.2 um round those jogs while
+the router runs. The stage stops if any other layer changes. Every level
+keeps its base layers, which the [frozen] tables hold with ``base_layers``.
+
+Spacing of the new wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This part of the plan was added after release 2.2's first recorded runs
+(records r26 and r27). There the change's new wires lay at minimum spacing
+beside nets outside the edit, whose coupling capacitance grew by up to
+2.2 fF, and 75 endpoints whose paths carry no net of the change moved by
+more than 2 ps against release 2.1. The stage now draws every edited net
+anew, whole, with a non-default spacing rule: twice the minimum on M2 to M5
+(one free track), and four times the minimum on the tops' M6 (two free
+tracks), since with one free track the REVISION read flag's 30 um run
+beside a reset net of revision A still slowed that net's eleven
+synchronizer inputs by 2.5 ps. These edited nets keep their wires:
+the clock nets that the plan joins, revision B's ``_08200_`` with its M7
+jogs, and the partition's ``net199``, a clk_dsp reset net that only gains
+the input of FMTD's gate. The tie nets are redrawn whole at minimum
+spacing, as before. Drawn anew, ``net199``'s long M4 runs moved
+away from the data nets beside them, and one path off the change
+(``u_delay_line.out_pair[28]``) gained 3.5 ps; kept, its new branch moves
+no path off the change by more than 2 ps. Wires change, cells and pins do
+not, and the nets outside the edit keep their wires as before.
 
 Distances
 ~~~~~~~~~

@@ -96,10 +96,16 @@ foreach name $edited_nets {
   }
 }
 
-# Edited nets with wire on a layer outside the plan's keep their wires. Their shapes on those layers
-# are taken here, since the incremental global route takes parts of an edited net's wire off.
+# Edited nets that the plan names, and those with wire on a layer outside the plan's, keep their
+# wires. The shapes on those layers are taken here, since the incremental global route takes parts of
+# an edited net's wire off.
 set kept_nets {}
 set kept_shapes {}
+foreach name $eco_kept_nets {
+  if {$name ni $edited_nets} { fail "plan: $name keeps its wire but is not edited" }
+  puts "eco: $name keeps its wire, by the plan"
+  lappend kept_nets $name
+}
 foreach name $edited_nets {
   if {$name in $clock_names || [regexp {^spare_c\d+_(lo|hi)$} $name]} continue
   set frozen [wire_boxes [$block findNet $name] $eco_mask_layers]
@@ -130,11 +136,11 @@ foreach name $edited_nets {
   }
 }
 
-# The change's wires keep twice the minimum spacing from other wires, so that the nets beside them
-# take no more coupling capacitance than in release 2.1. Each edited net but the clock and tie nets is
-# drawn anew with that rule, but for those that keep their wires.
+# The change's wires keep the plan's spacing from other wires, so that the nets beside them take no
+# more coupling capacitance than in release 2.1. Each edited net but the clock and tie nets is drawn
+# anew with that rule, but for those that keep their wires.
 lassign $eco_route_layers bottom top
-create_ndr -name r22_apart -spacing "$eco_spacing_layers *2"
+create_ndr -name r22_apart -spacing $eco_spacing_layers
 foreach name $edited_nets {
   if {$name in $clock_names || $name in $kept_nets || [regexp {^spare_c\d+_(lo|hi)$} $name]} continue
   set net [$block findNet $name]
@@ -236,6 +242,7 @@ report_corners
 
 # the new paths at both corners
 set report [file join $stage_dir new_paths.rpt]
+file delete $report
 set pins [lmap row $rows { expr {[string match spare_* [lindex $row 0]] && [lindex $row 1] in {Y QN} ? "[lindex $row 0]/[lindex $row 1]" : [continue]} }]
 foreach {side scene} {max slow min fast} {
   foreach pin $pins {

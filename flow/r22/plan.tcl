@@ -12,9 +12,13 @@
 # The read flag's 55 um run along the spine to bit 5's cluster takes M6 in both revisions. The stage
 # stops on a change to any other layer.
 #
-# Every edited net but the clock and tie nets, and those that keep a wire on a kept layer, is drawn
-# anew with twice the minimum spacing on eco_spacing_layers, so that the wires that it passes take
-# no more coupling than in release 2.1 (the target on paths off the change).
+# Every edited net but the clock and tie nets, those that keep a wire on a kept layer and those of
+# eco_kept_nets is drawn anew with the spacing of eco_spacing_layers (create_ndr's form), so that the
+# wires that it passes take no more coupling than in release 2.1 (the target on paths off the change):
+# twice the minimum, one free track, on M2 to M5, and four times on the tops' M6, two free tracks,
+# where the REVISION read flag runs 30 um beside a reset net. The partition's net199, a reset net
+# that only gains the FMTD gate's input, keeps its wire, since its long M4 runs lie beside data nets
+# that would gain up to 3.5 ps if it were drawn anew.
 
 # the spare's use, by instance, for the list of used spares
 set spare_functions {}
@@ -24,7 +28,8 @@ switch $::env(DESIGN) {
     set eco_mask_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5}
     set eco_route_layers {M2 M5}
     set eco_closed_layers {}
-    set eco_spacing_layers M2:M5
+    set eco_spacing_layers "M2:M5 *2"
+    set eco_kept_nets {net199}
     set spare_functions {
       spare_c14_reg   "FMT, clk_ring, loaded by a CTRL write; crossing=settings"
       spare_c14_nor2  "FMT load enable: CTRL write and out of reset"
@@ -110,7 +115,8 @@ switch $::env(DESIGN) {
     set eco_mask_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6}
     set eco_route_layers [expr {$::env(DESIGN) eq "iqe_top_r2" ? {M2 M6} : {M2 M7}}]
     set eco_closed_layers {M6 M7}
-    set eco_spacing_layers M2:M6
+    set eco_spacing_layers "M2:M5 *2 M6 *4"
+    set eco_kept_nets {}
     # register cluster beside the master's frame registers, then the clusters beside node_out_data
     # bits 1 and 5
     if {$::env(DESIGN) eq "iqe_top_r2"} {
