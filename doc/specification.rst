@@ -786,17 +786,19 @@ FMT's path into its copy is a crossing, bounded as ENABLE's is by
 ``constraints/r22/iqe_channel_format.sdc``, which names the spare register.
 Every other new path is timed as usual. The ECO stage reports each
 at both corners (``new_paths.rpt``); the figures below are those of the
-partition's and revision A's stages, in the router's own extraction.
+partition's and revision A's stages, in the router's own extraction, with
+the spacing rule above (r29).
 
 =========================================================  ==============  ==============
 Path                                                       Setup, SS       Hold, FF
 =========================================================  ==============  ==============
-Rotator sign bit to ``out_tdata`` through the XOR          above 700 ps    +34.7 ps
-FMTD to ``out_tdata``                                      +684.6 ps       +64.2 ps
-FMT to FMTD (crossing, 1 ns bound)                         +853.2 ps       not checked
-Ring node registers and ports to FMT and CTRL's bit 1       above 5 ns      +47.0 ps
-``ring_in_data`` (minimum delay 0) to the REVISION read    above 5 ns      +89.5 ps
-REVISION read to ``node_out_data``                         above 9 ns      +65.6 ps
+Rotator sign bit to ``out_tdata`` through the XOR          above 700 ps    +33.6 ps
+FMTD to ``out_tdata``                                      +686.3 ps       +64.9 ps
+FMT to FMTD (crossing, 1 ns bound)                         +852.5 ps       not checked
+Ring node registers and ports to FMT and CTRL's bit 1       above 5 ns      +46.1 ps
+``ring_in_data`` (minimum delay 0) to the REVISION read    above 5 ns      +92.4 ps
+Master's registers to the REVISION read                    above 5 ns      +44.1 ps
+REVISION read to ``node_out_data``                         above 9 ns      +54.5 ps
 =========================================================  ==============  ==============
 
 No new path needs a hold delay, so no spare buffer is used.

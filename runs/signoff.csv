@@ -74,11 +74,11 @@ iqe_channel_r22,exceptions,15
 iqe_channel_r22,hold_slack_ns,0.010694
 iqe_channel_r22,max_delays_ns,1
 iqe_channel_r22,period_ns,1
-iqe_channel_r22,power_mw,23.7288
-iqe_channel_r22,setup_slack_ns,0.049023
+iqe_channel_r22,power_mw,23.7287
+iqe_channel_r22,setup_slack_ns,0.04901
 iqe_channel_r22,synth_cells,15867
 iqe_channel_r22,timed_endpoints,12736
-iqe_channel_r22,wire_length_um,93030.8
+iqe_channel_r22,wire_length_um,93086.2
 iqe_top,bench_cycles,4520
 iqe_top,bench_latency_cycles,18
 iqe_top,bench_throughput_gsps,16
@@ -154,11 +154,11 @@ iqe_top_r22,exceptions,13
 iqe_top_r22,hold_slack_ns,0.007979
 iqe_top_r22,max_delays_ns,1
 iqe_top_r22,period_ns,1
-iqe_top_r22,power_mw,206.126
-iqe_top_r22,setup_slack_ns,0.052587
+iqe_top_r22,power_mw,206.124
+iqe_top_r22,setup_slack_ns,0.052585
 iqe_top_r22,synth_cells,11734
 iqe_top_r22,timed_endpoints,23207
-iqe_top_r22,wire_length_um,345972
+iqe_top_r22,wire_length_um,346038
 iqe_top_revb,bench_cycles,4520
 iqe_top_revb,bench_latency_cycles,18
 iqe_top_revb,bench_throughput_gsps,16
@@ -234,8 +234,8 @@ iqe_top_revb_r22,exceptions,13
 iqe_top_revb_r22,hold_slack_ns,0.009026
 iqe_top_revb_r22,max_delays_ns,1
 iqe_top_revb_r22,period_ns,1
-iqe_top_revb_r22,power_mw,206.043
-iqe_top_revb_r22,setup_slack_ns,0.049281
+iqe_top_revb_r22,power_mw,206.042
+iqe_top_revb_r22,setup_slack_ns,0.049282
 iqe_top_revb_r22,synth_cells,11734
 iqe_top_revb_r22,timed_endpoints,23207
-iqe_top_revb_r22,wire_length_um,340480
+iqe_top_revb_r22,wire_length_um,340530
