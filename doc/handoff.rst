@@ -308,6 +308,6 @@ Files                                       Release 2.2
 ``runs/*``, ``doc/*``, ``MANIFEST``         the records and notes of the release
 ==========================================  ====================================================
 
-From the three passing runs of r27, ``make handoff-2.2`` writes both
+From the three passing runs of r29, ``make handoff-2.2`` writes both
 folders and reads them back against their manifests. Their LEF and pin
 tables are release 2.1's, byte for byte.

@@ -285,21 +285,23 @@ Masks kept                          the base layers at both levels, and V6 and M
 Spares used                         16 of the 260 spare and tie cells in each partition
                                     (5 of its 26 clusters); 11 at each top, of 470 in
                                     revision A and 440 in revision B (3 clusters)
-Nets rerouted                       the change's own: 38 in the partition, 28 at each top;
-                                    no other net (r26)
+Nets rerouted                       the change's own: 38 in the partition, 28 at each top,
+                                    most drawn anew with extra spacing; no other net (r29)
 Clock trees                         the same cells; the spare registers that hold FMT, its
                                     clk_dsp copy and the top's REVISION read flag are new
                                     sinks on existing clock nets
 GDS, netlists, SPEF                 changed on the masks above
 Liberty views                       written again; at SS the setup entries of ``ring_in_*``
-                                    rise by up to 42 ps in the partition and 84 ps (A) or
-                                    46 ps (B) at the top, and clk_ring's minimum period by
-                                    up to 14 ps in the partition and 35 ps at the top.
-                                    Every other entry moves by 3.2 ps at most
+                                    rise by up to 43 ps in the partition and 65 ps (A) or
+                                    44 ps (B) at the top, and clk_ring's minimum period by
+                                    up to 19 ps in the partition and 32 ps (A) or 36 ps
+                                    (B) at the top. Their hold entries move too (up to
+                                    26 ps in the partition). Every entry of every other
+                                    pin moves by 0.5 ps at most, at SS, TT and FF (r29)
 Partition's resolved constraints    also bound FMT's crossing into clk_dsp (below)
 Setup at SS, hold at FF, top        +52.6 and +8.0 ps (A, as in release 2.1), +49.3 and
-                                    +9.0 ps (B, hold was +8.8) (r27)
-Power, static drop                  unchanged: 206.1 mW, 1.13% at the top (r27)
+                                    +9.0 ps (B, hold was +8.8) (r29)
+Power, static drop                  unchanged: 206.1 mW, 1.13% at the top (r29)
 ==================================  ==========================================================
 
 The base layers are every layer that the cells draw, so nothing below M1

@@ -10,7 +10,7 @@ or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
 release 2.0 lays out release 1.1's sources again (r16 to r22), and
 release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25), and
-release 2.2 a metal-only change on release 2.1's (r26 to r28). Each row names the
+release 2.2 a metal-only change on release 2.1's (r26 to r30). Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -449,3 +449,15 @@ work tree that was never committed, and its record says what it held.
      - \-
      - 6,574 die, 90,731 box
      - r28_release_2_2_clean_clone.rst
+   * - r29
+     - 896c697
+     - all levels
+     - release 2.2 drawn again: edited nets routed anew with extra spacing (M6 four times at the tops), two nets keep their wires; three whole sign-offs SIGNOFF PASS (recorded), make checks-2.2 and make handoff-2.2 pass; no endpoint off the change moved more than 2 ps
+     - +49.0, +52.6, +49.3; +48.9, +48.9 (flat)
+     - 0
+     - +10.7, +8.0, +9.0
+     - 0
+     - 0
+     - 18,993 / 24,382 / 23,991
+     - 6,574 die, 90,731 box
+     - r29_release_2_2_spacing.rst

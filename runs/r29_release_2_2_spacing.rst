@@ -203,3 +203,14 @@ Revision B's balance is set by ``u_channel_4``'s clk_ring at FF, +9.0 ps
 against the top's registers (release 2.1: 8.9 ps), within the 10 ps limit;
 why it moved by 0.6 ps from r27 was not looked into. The spare check's
 per-kind figures are unchanged, since no cell moved.
+
+Hand-off
+--------
+
+``make handoff-2.2`` on these runs took 11 min 24 s and wrote 34 files in
+each of ``build/handoff/2.2/A`` and ``B``, every file matching its
+manifest. The tops' abstracts were written again and their LEFs equal
+release 2.1's of the same revision (the rule compares them); every signal
+pin of the three LEFs reaches the outline; the resolved constraints of each
+level match the signed-off slacks within 0.1 ps; the spare tables mark 16
+used spares in the partition and 11 at each top.
