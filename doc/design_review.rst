@@ -421,7 +421,7 @@ runs/.
        ``out_tvalid`` low stays zero, as in release 2.1.
      - Bench runs floor_fmt, rst_dsp_fmt and rst_ring_fmt (FMT on some
        channels, changed in mid-traffic, each reset alone with FMT = 1,
-       invalid words zero); r27.
+       invalid words zero); r27, r29.
    * - M2
      - Flat timing stopped on any ``spare_`` register with a live clock, so
        FMT's two used registers in each copy would stop it in every mode,
@@ -431,7 +431,7 @@ runs/.
      - Flat timing reads the list of used spares, times them as ordinary
        registers, bounds FMT's crossing as ENABLE's, and still stops on any
        other live spare.
-     - Flat timing of release 2.2, both modes and revisions (r27).
+     - Flat timing of release 2.2, both modes and revisions (r27, r29).
    * - M3
      - The partition's constraints bound the settings crossing by the names
        of ENABLE's and DELAY's registers, which the used spare does not
@@ -442,7 +442,7 @@ runs/.
      - Release 2.2 has its own partition constraints (constraints/r22) that
        add FMT's bound by the spare's name; earlier files stay as they are.
      - Release 2.2's partition and top sign-offs (crossings, sdc, slack),
-       both modes (r27).
+       both modes (r27, r29).
    * - M4
      - The spare check as first written fails on any correct change: a
        used cluster's last register or XOR leaves its tile's registers 17 to
@@ -453,8 +453,8 @@ runs/.
        open output or a listed input still on a tie net; each kind's reach
        is held to a figure that the plan derives before the run, with
        release 2.1's figure printed for information.
-     - The spare check on release 2.2's layouts and its failures on bad
-       inputs (r27).
+     - The spare check on release 2.2's layouts (r27, r29) and its
+       failures on bad inputs (r27).
    * - M5
      - SDFHx1 has no reset pin. With its scan multiplexer as a load enable,
        SE selects past the reset, and a CTRL write whose data byte reaches
@@ -466,7 +466,7 @@ runs/.
        first, and its cells; the RTL patch describes the same function on
        the same clock; SE is ANDed with the register's reset.
      - Equivalence of release 2.2 at every level; bench run rst_ring_fmt
-       (a CTRL write at a ring reset's first edge is not taken); r27.
+       (a CTRL write at a ring reset's first edge is not taken); r27, r29.
    * - M6
      - Release 2.1's ECO held only clock wires (28, 57 and 39 other nets
        rerouted), so other nets could move onto layers that the plan
@@ -475,7 +475,7 @@ runs/.
      - The ECO holds every net outside the edit and lets go only the edit's
        nets and the clock nets that it joins.
      - No net outside the edit rerouted at any level; [frozen] layers at the
-       tops (r26, r27).
+       tops (r26, r27, r29).
    * - M7
      - The master keeps only ``hit`` and ``index``, so 0x08 looks like 0x10
        and 0x18 in the data cycle, and the decode of 0x08 costs gates that
@@ -485,10 +485,10 @@ runs/.
        and marks the data byte; the plan counts its gates (eleven spares at
        each top).
      - Bench run ring_revision: REVISION read, written then read, 0x10 and
-       0x18 still 0 (r27).
+       0x18 still 0 (r27, r29).
    * - M8
      - The first reason for starting after fill was wrong: the notch-pin
        extension is metal, which keep = pins holds.
      - minor
      - Wording corrected.
-     - [frozen] pins in the tops' sign-offs (r27).
+     - [frozen] pins in the tops' sign-offs (r27, r29).
