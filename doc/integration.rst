@@ -354,9 +354,8 @@ the partition used most (5 of 26), and an unused spare of every kind is
 still left in at least 21 of its clusters, and in at least 44 (A) or 41
 (B) of the top's.
 
-Release 2.2's three sign-offs end in ``SIGNOFF PASS`` on the working
-build, and every own check passes in both revisions (r27), also from a
-clean clone of its commit (r28). It is not yet signed off: one target of
-its own, setup within 2 ps of release 2.1 on paths off the change, is
-unmet on 75 endpoints far from failing (r27). Both tops' abstracts, written
-from its layouts (r26), have LEF equal to release 2.1's.
+Release 2.2 is signed off: its three sign-offs end in ``SIGNOFF PASS`` and
+every own check passes in both revisions (r29), also from a clean clone of
+its release commit 896c697 (r30). No path off the change moves by more
+than 2 ps against release 2.1 (r29). Both tops' abstracts, written from its
+layouts, have LEF equal to release 2.1's.

@@ -16,7 +16,7 @@ Release  Layouts         Signed off           Change
 1.1      b7ca35d         97f6dd7 (r15)        The rotator clamps to -2047 .. +2047, an ECO of 1.0's partition
 2.0      da34ebc         da34ebc (r22)        1.1's design laid out again on a smaller partition and L
 2.1      cdbd396         cdbd396 (r25)        Spare-cell clusters and revision A's hold trim, an ECO of 2.0's layouts
-2.2      b7f8d39         not yet (r28 clone)  FMT and REVISION in metal through 2.1's spares (README.rst)
+2.2      896c697         896c697 (r30)        FMT and REVISION in metal through 2.1's spares (README.rst)
 =======  ==============  ===================  ============================================
 
 Release 1.0

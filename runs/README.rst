@@ -461,3 +461,15 @@ work tree that was never committed, and its record says what it held.
      - 18,993 / 24,382 / 23,991
      - 6,574 die, 90,731 box
      - r29_release_2_2_spacing.rst
+   * - r30
+     - 896c697
+     - all levels
+     - make signoff, clean clone, releases 1.0 to 2.2: fifteen SIGNOFF PASS, every own check passing, 28 DEF and GDS files and two LEFs byte-identical to the working build; release 2.2 signed off
+     - +49.0, +52.6, +49.3 (2.2)
+     - 0
+     - +10.7, +8.0, +9.0 (2.2)
+     - 0
+     - 0
+     - \-
+     - 6,574 die, 90,731 box
+     - r30_release_2_2_clean_clone.rst
