@@ -291,3 +291,6 @@ clean:
 -include scripts/release2.mk
 -include scripts/release21.mk
 -include scripts/release22.mk
+-include scripts/grade_bench.mk
+-include scripts/release30.mk
+-include scripts/loop_trial.mk
