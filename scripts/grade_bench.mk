@@ -5,11 +5,11 @@ GRADE_SOURCE := $(GRADE)/src
 GRADE_PATCHES := eco/1250mhz/bench.patch eco/1250mhz/model.patch
 GRADE_CASES := tests/cases_1250mhz
 
-# The grade's own set: three stages above release 2.2's 18 cycles, two of them in the filter and
-# the rest after the rotator, and REVISION at 0x30. The release22 set keeps release 2.2's channel.
+# The grade's own set: release 2.2's pipeline and 18 cycles, which the trial at 0.8 ns keeps through
+# routing (specification, Release 3.0), with REVISION at 0x30. The release22 set keeps 0x22.
 GRADE_PERIOD := 0.8
-GRADE_LATENCY := 21
-GRADE_FILTER_STAGES := 2
+GRADE_LATENCY := 18
+GRADE_FILTER_STAGES := 0
 GRADE_REVISION := 0x30
 
 GRADE_RUNS := workload delays align disable profiles rst_dsp_fmt rst_ring_fmt rst_both rst_xfer shaping \
@@ -87,9 +87,9 @@ GRADE_RTL = --rtl-dir $(R22_SOURCE)/rtl
 GRADE_NETLISTS = --top-netlist $(R22)/synth/iqe_top/synth/synth.v --block-netlist $(R22)/synth/iqe_channel/synth/synth.v \
 	--liberty $(CHECK_LIBERTY) --cells $(GRADE)/bench/cells
 
-# Release 2.2 passes its own set at 0.8 ns and fails the grade's. Runs at the wrong period, and
-# cases whose latency is taken out, must fail for that reason alone, so each fault is put into
-# cases that pass without it.
+# Release 2.2 passes its own set at 0.8 ns, and of the grade's set it fails only the run that reads
+# REVISION. Runs at the wrong period, and cases whose latency is taken out, must fail for that
+# reason alone, so each fault is put into cases that pass without it.
 grade-bench: $(GRADE_SOURCE)/stamp
 	@mkdir -p $(GRADE)/bench; failed=""; \
 	$(GRADE_BENCH) --name release22_rtl $(GRADE_RTL) --cases $(GRADE_CASES)/release22 --period $(GRADE_PERIOD) \
@@ -103,6 +103,8 @@ grade-bench: $(GRADE_SOURCE)/stamp
 	$(GRADE_BENCH) --name no_latency $(GRADE_RTL) --cases $(GRADE_CASES)/release22 --period $(GRADE_PERIOD) \
 	  --drop-key latency --expect fail --message "no latency" workload align || failed="$$failed no_latency"; \
 	$(GRADE_BENCH) --name grade_on_release22 $(GRADE_RTL) --cases $(GRADE_CASES)/grade --period $(GRADE_PERIOD) \
-	  --expect fail --message observed $(GRADE_RUNS) || failed="$$failed grade_on_release22"; \
+	  --expect fail --message "expected 1 30, observed 1 22" ring_revision || failed="$$failed grade_on_release22"; \
+	$(GRADE_BENCH) --name grade_alike_release22 $(GRADE_RTL) --cases $(GRADE_CASES)/grade --period $(GRADE_PERIOD) \
+	  --expect pass $(filter-out ring_revision,$(GRADE_RUNS)) || failed="$$failed grade_alike_release22"; \
 	if [ -n "$$failed" ]; then echo "grade-bench: FAIL:$$failed"; exit 1; fi; \
 	echo "grade-bench: PASS, every group of runs gave the verdict it must"
