@@ -285,7 +285,7 @@ ci:
 	  --block-chains $(R2_CHANNEL)/scan/chains.json --lef $(R2_CHANNEL)/abstract/iqe_channel.lef
 
 clean:
-	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21 $(BUILD)/r22
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21 $(BUILD)/r22 $(BUILD)/1250mhz
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include scripts/release2.mk
@@ -293,4 +293,5 @@ clean:
 -include scripts/release22.mk
 -include scripts/grade_bench.mk
 -include scripts/release30.mk
+-include scripts/release30_units.mk
 -include scripts/loop_trial.mk

@@ -1,0 +1,3 @@
+# Channel partition of the 1.25 GHz grade, synthesis and layout
+set sdc_mode flow
+source [file join [file dirname [info script]] iqe_channel_common.sdc]

@@ -1,0 +1,3 @@
+# Channel partition of the 1.25 GHz grade, scan shift sign-off mode
+set sdc_mode shift
+source [file join [file dirname [info script]] iqe_channel_common.sdc]

@@ -1,0 +1,3 @@
+# Top level of the 1.25 GHz grade, functional sign-off mode
+set sdc_mode func
+source [file join [file dirname [info script]] iqe_top_common.sdc]

@@ -1,0 +1,98 @@
+# 1.25 GHz grade: the routed trial of release 2.2's partition at 0.8 ns, or a grid variant of it (-D folder=...)
+include = "signoff/iqe_channel_1250mhz.limits.toml"
+design = "designs/iqe_channel_1250mhz.json"
+
+[vars]
+folder = "build/1250mhz/trial/routed/iqe_channel"
+
+[files]
+synth = "build/1250mhz/trial/iqe_channel/synth/synth.v"
+def = "$folder/finish/finish.def"
+gds = "$folder/final/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/1250mhz/iqe_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1250mhz/iqe_channel_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Port budgets of the partition. Every port is registered on the partition side, so a path from a
+# top register to a partition register splits the 0.8 ns cycle between the two levels, 0.4 ns each.
+[[timing.port]]
+name = ["in_*", "pn_*", "prof_*", "rst_dsp_n", "rst_cross_dsp_n", "out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["ring_*", "rst_ring_n", "rst_cross_ring_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan_en comes 4 ns into the shift cycle at the top's pin, and the top takes 2.5 ns more to bring
+# it here (the specification's split of the shift budget)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_xfer.req", "u_profile_xfer.req"]
+modes = ["func", "shift"]
+reason = "request toggle of a ring-to-DSP transfer, taken by a two-register synchronizer in clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_settings_xfer.started", "u_profile_xfer.started"]
+modes = ["func", "shift"]
+reason = "started flag of a transfer's ring end, taken by a two-register synchronizer that holds the clk_dsp end in reset until the ring end is out of it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_xfer.ack_toggle", "u_profile_xfer.ack_toggle"]
+modes = ["func", "shift"]
+reason = "acknowledge toggle of a transfer, taken back by a two-register synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.delay", "u_ring_node.enable", "u_ring_node.profile_addr", "u_ring_node.profile_data"]
+modes = ["func", "shift"]
+reason = "settings and profile buffer stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.format"]
+modes = ["func", "shift"]
+reason = "FMT changes only by the CTRL write that starts the settings transfer and is copied into clk_dsp with ENABLE when take is high"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after the floorplan, and the RTL drives scan_out low"

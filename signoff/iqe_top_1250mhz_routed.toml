@@ -1,0 +1,83 @@
+# 1.25 GHz grade, revision A: the routed trial of release 2.2's top at 0.8 ns over the routed trial partition
+include = "signoff/iqe_top_1250mhz.limits.toml"
+design = "designs/iqe_top_1250mhz.json"
+
+# The routed trial over its routed partition; a grid variant with -D folder=... -D partition=...
+# and the partition's run with -D partition_report=...
+[vars]
+partition = "build/1250mhz/trial/routed/iqe_channel"
+folder = "build/1250mhz/trial/routed/iqe_top"
+partition_report = "build/signoff/iqe_channel_1250mhz_route/report.json"
+
+[files]
+synth = "build/1250mhz/trial/iqe_top/synth/synth.v"
+def = "$folder/finish/finish.def"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/1250mhz/iqe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1250mhz/iqe_top_shift.sdc"]
+
+# hardened partition and the memories inside it
+[[macro]]
+name = "iqe_channel"
+lef = "$partition/abstract/iqe_channel.lef"
+gds = "$partition/final/final.gds"
+lib = { slow = "$partition/abstract/iqe_channel_ss.lib", typical = "$partition/abstract/iqe_channel_tt.lib", fast = "$partition/abstract/iqe_channel_ff.lib" }
+report = "$partition_report"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# asynchronous inputs and clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_ring_n"]
+modes = ["func", "shift"]
+reason = "raw resets from outside, each taken by a two-register synchronizer in both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_xfer.req"]
+modes = ["func", "shift"]
+reason = "request toggle of the generator settings transfer, taken by a two-register synchronizer in clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_master.u_xfer.started"]
+modes = ["func", "shift"]
+reason = "started flag of the transfer's ring end, taken by a two-register synchronizer that holds the clk_dsp end in reset until the ring end is out of it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_xfer.ack_toggle"]
+modes = ["func", "shift"]
+reason = "acknowledge toggle of the settings transfer, taken back by a two-register synchronizer in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.offset_low", "u_ring_master.freq3", "u_ring_master.shape", "u_ring_master.gain", "u_ring_master.noise"]
+modes = ["func", "shift"]
+reason = "generator settings stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_channel_*.scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs still in functional use, and inside each partition scan_en keeps them off the flops"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, "u_channel_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops and stitched after the floorplan, the partitions' clk_dsp chains get a slice of them in front, so the partitions' scan inputs, which scan_en = 0 keeps off their flops, are driven anew, and the RTL drives the top's scan_out bits low"
