@@ -257,7 +257,10 @@ pictures:
 ci:
 	$(SIGNOFF) lock
 	@for config in signoff/iqe_channel_r21.toml signoff/iqe_top_r21.toml signoff/iqe_top_revb_r21.toml \
-	  signoff/iqe_channel_r22.toml signoff/iqe_top_r22.toml signoff/iqe_top_revb_r22.toml; do \
+	  signoff/iqe_channel_r22.toml signoff/iqe_top_r22.toml signoff/iqe_top_revb_r22.toml \
+	  signoff/iqe_top_gradebench_1ns.toml signoff/iqe_channel_1250mhz.toml signoff/iqe_top_1250mhz.toml \
+	  signoff/iqe_top_revb_1250mhz.toml signoff/iqe_channel_1250mhz_routed.toml signoff/iqe_top_1250mhz_routed.toml \
+	  signoff/iqe_top_revb_1250mhz_routed.toml; do \
 	  $(SIGNOFF) validate $$config || exit 1; \
 	done
 	$(SIGNOFF) run signoff/iqe_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_channel
@@ -274,6 +277,10 @@ ci:
 	$(MAKE) r22-source
 	$(SIGNOFF) run signoff/iqe_channel_r22.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_r22
 	$(SIGNOFF) run signoff/iqe_top_r22.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_r22
+	$(MAKE) -j3 grade-cases
+	$(SIGNOFF) run signoff/iqe_top_gradebench_1ns.toml --only lock,design,bench --out $(BUILD)/signoff/ci_grade_bench_1ns
+	$(SIGNOFF) run signoff/iqe_top_1250mhz.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_1250mhz
+	$(SIGNOFF) run signoff/iqe_channel_1250mhz.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_1250mhz
 	$(MAKE) r2-channel-place r2-channel-equivalence
 	$(SIGNOFF) run signoff/iqe_channel_r2.toml --early $(R2_CHANNEL)/place/place.def --out $(BUILD)/signoff/ci_channel_r2_early
 	$(PYTHON) scripts/check_floorplan.py --release 2.0 --def $(R2_CHANNEL)/place/place.def --level iqe_channel \
