@@ -11,8 +11,10 @@ the closed layouts and their records after the RTL was frozen, and E1 is
 the first change after release 1.0 was handed over. Rows A1 to A9 came from
 a reading of release 2.0's floorplan and clocking (specification, Release
 2.0) by a reviewer who had no part in it, rows S1 to S5 from a reading
-of release 2.1's job (specification, Release 2.1) in the same way, and rows
-M1 to M8 from a reading of release 2.2's job (specification, Release 2.2). The bench runs named
+of release 2.1's job (specification, Release 2.1) in the same way, rows
+M1 to M8 from a reading of release 2.2's job (specification, Release 2.2),
+and rows G1 to G8 from a reading of the first part of release 3.0, the
+1.25 GHz grade (specification, Release 3.0), before its work started. The bench runs named
 here are the eleven runs of tb/iqe_tb.sv (see tb/README.rst), twelve in
 release 1.1; all of them pass, and the sign-off runs named are recorded in
 runs/.
@@ -492,3 +494,85 @@ runs/.
      - minor
      - Wording corrected.
      - [frozen] pins in the tops' sign-offs (r27, r29).
+   * - G1
+     - Every run of release 2.2 checks DAC words at the model's latency or
+       reads REVISION, so a 0.8 ns case set made at the grade's latency and
+       0x30 fails on release 2.2's RTL in every run. The generator's new
+       handling of the 12.5 to 1 clock ratio would then be locked without
+       having passed on any design.
+     - serious
+     - The generator takes the period, the latency and the REVISION value
+       as parameters. A 0.8 ns set at 18 cycles and 0x22 is made first and
+       must pass on release 2.2's RTL and synthesized netlists; the grade's
+       own set comes from the same code and is the only one locked for
+       part two.
+     - Twelve runs of the 18-cycle set at 0.8 ns on release 2.2's RTL (CI)
+       and netlists (r31).
+   * - G2
+     - The model on main is release 1.0's. Floor, FMT and REVISION come from
+       release 1.1's and 2.2's model patches on a build copy, and the
+       generator writes into the locked tests/cases/. Edited in place, it
+       would overwrite locked cases, and a change inside release 2.2's hunks
+       would stop release 2.2 from rebuilding.
+     - serious
+     - The grade's model and generator changes are a patch of their own
+       (eco/1250mhz), applied after the earlier patches, and the generator
+       writes only into tests/cases_1250mhz/.
+     - ``signoff lock``; releases 1.0 to 2.2 build from unchanged inputs
+       (r31).
+   * - G3
+     - The first plan offered carry-save state for the shaping loop. Its
+       arithmetic shifts need the state resolved (S = C = 2^39 is Y = 0, but
+       shifted apart the two give -2^(40-j)), so carry-save state either
+       breaks bit-exactness or saves almost nothing.
+     - serious
+     - Carry-save state is dropped. The loop stays bit-exact and is built
+       for speed; a changed recursion is allowed only where the trial shows
+       that no bit-exact form closes, as a stated function change.
+     - The loop's slack at 0.8 ns as it stands and in the trial form, and the
+       trial form's equivalence proof (r32).
+   * - G4
+     - The first plan resized only the top's straps for a quarter more
+       current. About 7 of the top's 9.5 mV lie in the partition's M5 supply
+       pins, where M7 straps do not reach (r19), and r19's M6 options scaled
+       by 1.25 give 1.41% at the routable pitch and 1.20% at the pitch that
+       left revision B with 156 routing violations. The trial's power also
+       leaves out the added stages.
+     - serious
+     - The grid is sized at both levels, the partition's M5 straps included,
+       from the trial's power raised by the added stages' register and clock
+       power. A tighter top M6 pitch is tried in revision B's routing before
+       it is chosen.
+     - Present grids at 1.25 GHz (r32); each level's IR in part two.
+   * - G5
+     - The locked bench returns 18 when a case gives no latency, and the
+       generator wrote a latency for the workload alone, so at 20 or 21
+       cycles a step check would pass at the wrong latency.
+     - minor
+     - The grade's bench fails a case with a step or latency check and no
+       latency, and the generator writes the latency into every case.
+     - The bench failing such a case (r31).
+   * - G6
+     - The step tolerance was listed among the figures that follow the clock
+       ratio. It is an amplitude in LSB, and scaling it would weaken the
+       check.
+     - minor
+     - It stays as it is.
+     - Line list of the bench patch (r31).
+   * - G7
+     - TAPS = 3 gives 19 cycles at 1.0 GHz, so 22 with the three stages that
+       the first plan expected, over the bound of 21.
+     - minor
+     - The grade is built at TAPS = 2 only. The trial added no stage, so
+       TAPS = 3 would give 19 cycles, but its deeper filter trees would
+       lengthen the partition's tightest paths and were not tried.
+     - Latency table of the plan (specification, Release 3.0).
+   * - G8
+     - The locked ``cells`` figure is a ceiling that the sign-off allows 1.5
+       times over, and the grade's limits have no die_area goal while the
+       job starts from release 2.0's outline.
+     - minor
+     - The plan's own cell counts are compared with twice the planned size,
+       and die_area goals join the grade's limits from the plan's outline
+       when part two starts.
+     - Size table of the plan; part two's limits.

@@ -19,6 +19,10 @@ Release  Layouts         Signed off           Change
 2.2      896c697         896c697 (r30)        FMT and REVISION in metal through 2.1's spares (README.rst)
 =======  ==============  ===================  ============================================
 
+Release 3.0, the 1.25 GHz grade, is planned and not yet laid out. Its
+bench, cases, trial and plan are in the specification (Release 3.0) and in
+r31 and r32.
+
 Release 1.0
 -----------
 

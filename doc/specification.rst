@@ -815,3 +815,314 @@ FMTD and the REVISION read register, on their SE, SI and D logic, and on the
 read-back gates. The XORs on the sign bits and the AOI21 on the read data lie
 between scanned registers and are tested through them, except for the FMTD
 input, which is constant in scan. The bench covers these functions.
+
+Release 3.0: the 1.25 GHz grade (planned)
+-----------------------------------------
+
+Release 3.0 is a faster grade of the same block for a new base-layer
+tapeout: clk_dsp at 0.8 ns (1.25 GHz), 2.5 GS/s a channel and 20 GS/s in all,
+with release 2.2's function and REVISION reading 0x30. It is laid out anew at
+both levels and in both outline revisions. This section is the grade's plan.
+It was written from a trial that synthesized and laid out release 2.2's RTL,
+unchanged, at 0.8 ns on release 2.0's floorplans (r32), before any RTL of the
+grade. The grade's bench and cases exist (r31); its RTL and layouts do not
+yet.
+
+Everything in the targets of the specification holds but the clock: corners,
+5% OCV, 30 ps of setup and 8 ps of hold uncertainty, ring and shift clocks at
+10 ns, 21 cycles of latency at most, both revisions, layers, Vt and the 2.5%
+IR drop per rail split 1.25% to each level. The grade's own limits are
+``signoff/iqe_channel_1250mhz.limits.toml`` and
+``signoff/iqe_top_1250mhz.limits.toml``.
+
+=======================================  ==========================  ==========================
+Item                                     Release 2.2                 Release 3.0
+=======================================  ==========================  ==========================
+clk_dsp                                  1.0 ns                      0.8 ns
+Sample inputs, DAC outputs, sequencer    450, 500, 550 ps            360, 400, 440 ps
+Partition's clk_dsp ports                500 ps                      400 ps
+Crossings and asynchronous inputs        1.0 ns                      0.8 ns
+Memory power for the IR drop             3 and 5 mW                  3.75 and 6.25 mW
+Throughput                               16 GS/s                     20 GS/s
+Latency at delay 0, TAPS = 2             18 cycles                   18 cycles
+REVISION                                 0x22                        0x30
+=======================================  ==========================  ==========================
+
+The partition's budget follows the rule of release 1.0: a path from a top
+register to a partition register crosses one boundary, so each side gets half
+of the period. In the placed trial the partition used at most 151 ps of its
+400 ps and the top at most 161 ps of its own.
+
+Testbench, model and cases at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench and cases (``tb/``, ``tests/cases/``, ``eco/bench.patch``)
+and release 2.2's patches stay as they are. The grade's bench, model and case
+generator are release 2.2's with two more patches, ``eco/1250mhz/bench.patch``
+and ``eco/1250mhz/model.patch``, applied to a build copy in
+``build/1250mhz/src`` (``make grade-source``).
+
+The bench makes clk_dsp at the run's ``+period_ns`` (P), with edge k at
+P/2 + kP, and plays line k of ``dsp.hex`` at (k + 1)P, the falling edge.
+clk_ring keeps its 10 ns period and its first edge at 5.25 ns, so at 0.8 ns
+the clocks come back to the same phase every 25 clk_dsp cycles and no edge of
+one falls on an edge of the other. An even clk_ring edge comes 50 ps after a
+clk_dsp edge, an odd one 350 ps before the next. At 1 ns every clk_ring edge
+comes 250 ps before a clk_dsp edge.
+
+Each case gives its period in ``info.txt`` (``period_ns``), and a run whose
+``+period_ns`` is more than 1% away from it fails. A case without the key is
+one of release 2.2's, timed for 1 ns with a latency of 18 cycles. A case that
+gives ``period_ns`` must also give ``latency`` if it is the workload run or
+has a ``step_at`` event, because the step check compares each DAC sample with
+the input of exactly that many cycles before. The bench plays
+ceil(cycles x P / 10 ns) ring lines, reads the case folder from ``+cases``,
+and prints the throughput as two samples per valid pair over the measured
+cycles times P: 16.000 GS/s at 1 ns and 20.000 GS/s at 0.8 ns at full rate.
+The step tolerance is an amplitude in LSB and stays 12.
+
+The generator takes the period, the latency and the REVISION value
+(``--period 0.8 --latency 18 --revision 0x30``) and writes a set into the
+folder that ``--out`` names, never into ``tests/cases``. Each ``info.txt``
+begins with a comment line naming the generator, its patches and options,
+and gives ``period_ns`` and ``latency``. At 1 ns with the defaults its hex
+files are release 2.2's, byte for byte. A latency above 18 is modelled as
+registers added to the channel, ``--filter-stages`` of them in the filter
+with the broadcast made as much deeper and the rest after the rotator, each
+carrying data and valid. The grade adds none (below), so its set is made with
+``--latency 18``.
+
+A scenario counts ring traffic in clk_ring cycles and data in clk_dsp
+cycles, and converts between them only where one follows the other. The
+minimum reset length is given in clk_ring cycles (interface specification,
+Resets, Minimum length), so resets keep their length in time and grow in
+clk_dsp cycles:
+
+=====================================  ==========  ===================================
+Timing                                 At 1 ns     At 0.8 ns
+=====================================  ==========  ===================================
+Reset at power-up (9 clk_ring)         90 cycles   112 cycles
+Reset in mid-run (8 clk_ring)          80 cycles   100 cycles
+First clk_dsp edge after ring m        10m + 5     floor((10000m + 4850) / 800) + 1
+Block of a run                         10 cycles   25 cycles
+ENABLE's least spacing (4 clk_ring)    40 cycles   50 cycles
+Copy of a transfer after REQ           3 edges     3 edges
+=====================================  ==========  ===================================
+
+``rst_xfer`` places a reset's first clk_dsp edge before d1, at d1, d2, d3, at
+the memory write and after it, for either reset. At 1 ns each offset also
+falls at one place against clk_ring. At 0.8 ns that holds only for a transfer
+that starts at an odd clk_ring edge, so the scenario moves a frame by one
+clk_ring cycle where needed, and the generator checks each reset's first
+clk_ring edge and each outcome.
+
+Two sets are committed, both from the same scenario code:
+``tests/cases_1250mhz/release22`` (18 cycles, REVISION 0x22), which release
+2.2's RTL and synthesized netlists pass at 0.8 ns, and
+``tests/cases_1250mhz/grade`` (18 cycles, REVISION 0x30), the grade's own.
+They differ only in the run that reads REVISION. ``make grade-cases`` writes
+both again and fails on any difference, and ``make grade-bench`` runs them
+with the bench's failure cases (r31).
+
+The trial
+~~~~~~~~~
+
+Release 2.2's sources were synthesized at 0.8 ns with the grade's
+constraints (``constraints/1250mhz``) and laid out with release 2.0's scripts
+and floorplans (``make trial``, ``scripts/release30.mk``), scan flops, clock
+gates, OCV and uncertainty in, at SS. Figures in ps:
+
+==============================  ==========  ==========  ==========
+Reading                         Partition   Top, A      Top, B
+==============================  ==========  ==========  ==========
+Placed, ideal clocks            +47.1       +48.4       +68.4
+Routed, the flow's extraction   +21.1       +23.3       +28.6
+Routed, sign-off timing         +26.8       not run     not run
+Hold at FF, routed              +11.7       +9.1        +9.6
+==============================  ==========  ==========  ==========
+
+Paths that touch the memories rest on their typical-only views and are
+estimates. r32 gives every unit's worst path and the endpoint slack by unit.
+The tightest paths are the filter's and the rotator's partial products and
+adder trees in the partition (about 20 cells, 47 ps placed, 21 to 27 ps
+routed), and at the top the generator's loops (48 ps placed, 38 ps routed)
+and the port inputs with their hold padding (23 ps routed, see Clock
+trees, hold and spares).
+
+Pipeline at 0.8 ns
+~~~~~~~~~~~~~~~~~~
+
+No unit gains a register stage. Every path of the trial meets 0.8 ns after
+routing, at both levels, and the margin that a stage would buy is cheaper to
+get from cells: none of the trial's cells is SLVT, against 28% allowed, and
+on the shaping loop SLVT alone gave 130 ps (below). The latency therefore
+stays as in the Latency section, 18 cycles at delay 0, and the grade's cases
+carry 18. The broadcast, the profile swap and the markers keep their
+alignment across the channels because nothing in their paths moves. The
+three cycles under the bound of 21 stay free.
+
+=====================  ==========================================  ========  ========
+Unit                   Tightest paths (class of r32)               Placed    Routed
+=====================  ==========================================  ========  ========
+Filter                 partial products (history to low_pp)        +47.1     +21.1
+Rotator                partial products (cos to high_pp)           +47.2     +24.4
+Delay line             memory read and pair assembly               +320.1    +253.2
+Profile store          shadow to active swap                       +325.7    +184.4
+Generator              shaping loop (y to y)                       +48.4     +38.1
+Broadcast              B3, to the far channels                     +289.0    +184.7
+Input pipelines        sample input ports, 360 ps                  +312.6    +23.3
+Output pipelines       DAC ports, 400 ps                           +200.5    +140.8
+Load pipelines         sequencer inputs, 440 ps                    +188.7    +31.8
+=====================  ==========================================  ========  ========
+
+The routed column is the flow's reading of revision A and the partition. A
+path that misses in part two is closed with cells, not with a stage, since
+the latency is fixed in the grade's cases: first the flow's own SLVT pass on
+the failing paths, then, for the generator, the trial form of the loop.
+
+TAPS = 3 is not offered at this grade. It would give 19 cycles, but it adds
+a third product to every tree of the filter, whose paths are already the
+partition's tightest, and no trial was made at TAPS = 3.
+
+Shaping loop and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both recursions stay bit-exact to release 2.2's, in release 2.2's RTL. The
+loop's shifts need its state resolved, so carry-save state is not used, and
+neither can take a register stage. The first estimate of about -150 ps at
+0.8 ns took the loop as synthesis had built it for 1.0 ns (868 ps from
+register to register). Built for 0.8 ns it is faster:
+
+=========================================  ==============  ==============
+Form, at 0.8 ns                            Loop (y to y)   Accumulator
+=========================================  ==============  ==============
+Release 2.2's, in the placed top           +48.4           +65.0
+Release 2.2's, in the routed top           +38.1           +50.1
+Release 2.2's, alone, placed               +40.4           +58.6
+Trial form, alone, placed                  +49.0           +415.1
+Trial form with SLVT on the loop (1,626)   +178.9          +415.1
+=========================================  ==============  ==============
+
+The trial form (``eco/1250mhz/loop_trial.patch``, ``make loop-trial``) writes
+both final adds as Kogge-Stone carry trees, moves U into the first
+carry-save level, keeps the shift select as pairs of terms per bit and folds
+the reset into the last stage. The equivalence check proves it equal to
+release 2.2's generator with every register compared, and finds a wrong copy
+different. It gains 9 ps on the loop for 1,117 more cells, so the grade keeps
+release 2.2's form, and SLVT on the loop is the first remedy if part two's
+sign-off reads the loop below +20 ps.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The grade adds no register. Synthesis for 0.8 ns builds faster adders, which
+adds about a tenth to the cells:
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Partition               Top (own)
+-------------------------------------  ----------------------  ----------------------
+\                                      2.2         Trial       2.2         Trial
+=====================================  ==========  ==========  ==========  ==========
+Synthesized cells                      15,869      17,383      11,734      12,541
+Registers                              2,440       2,440       4,086       4,086
+Cells after routing                    18,993      20,299      24,382      23,832
+Cell area after routing (um2)          2,743.9     2,859.8     3,259.2     3,194.0
+Utilization with memories              71.6%       73.0%       \-          \-
+=====================================  ==========  ==========  ==========  ==========
+
+Release 2.2's figures include its spare cells (26 clusters in the partition),
+which the trial leaves out; they take about 30 um2 more. The synthesized
+counts stay well below twice the planned 27,000 and 14,000 cells; the top's
+count after routing also holds its tree, hold and repair buffers. The
+outline stays release
+2.0's: a partition die of 6,580 um2 and a top bounding box of 90,731 um2
+(92,000 um2 allowed), since the trial routed the partition at 73% with no
+violation and nothing measured calls for more area. The grade's limits take
+these as their die_area goals when part two starts.
+
+Power grid
+~~~~~~~~~~
+
+The plan adds no register, so the trial's power is the grade's: 29.98 mW a
+partition and 260.3 mW in all at 1.25 GHz, against 23.73 and 206.1 mW for
+release 2.2 at 1.0 GHz. The sign-off's power and IR checks on the routed
+trial, with the grade's workload and the memories at 3.75 and 6.25 mW, give
+(r32):
+
+=========================================  ==============  ==============
+Grid                                       Partition       Top
+=========================================  ==============  ==============
+Today's (M5 0.12 um, M6 pairs every 1.8)   0.589%          1.425%
+Partition's M5 straps 0.216 um             0.434%          0.953%
+Top's M6 pairs every 1.35 um               0.589%          1.214%
+Both                                       0.434%          0.816%
+=========================================  ==============  ==============
+
+Today's top grid misses the 1.25% share at the grade's current. Its worst
+point is where r19 found it, on ``u_channel_3``'s M5 supply pin between the
+feed and the nearest M6 pair, so the cure lies in the partition. The grade
+takes the partition's M5 straps at 0.216 um, pitch and offset unchanged,
+and keeps the top's grid. The grid allows M5 widths in steps of 0.096 um
+from 0.024 um, so 0.216 um is the widest below twice today's. This leaves
+0.30% of margin at the top and 0.82% in the partition. The wider straps take
+M5 tracks: the partition laid out anew with them routed without a violation
+at +25.1 ps, but 61 of its signal pins moved by one to four tracks, so the
+grade's partition abstract is not release 2.0's and the top places its
+partitions' pins from the new one. The outline and the top's ports do not
+change.
+
+The top's M6 pairs every 1.35 um alone would leave 0.036% of margin. The
+trial routed revision B with them without a violation (at 1.0 GHz, r19 left
+156 at the notch's inner corner), so they stay the second step if part
+two's top reads above 1.15%, which both changes together bring to 0.82%.
+
+Clock trees, hold and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 2.0, the top's to the partition's own
+insertion figures, and the balance across the hierarchy is held to 10 ps by
+the project's flat check in both revisions. Inside the routed trial
+partition the clock reached the profile store's gated registers 38 ps after
+the filter's, which is most of what the partition lost from placement to
+routing: its worst path runs from ``active0`` into the filter's partial
+products. Part two builds the partition's tree so that the gated registers'
+leaves arrive with the others. The trial's top met hold at FF
+(+9.1 ps) only with padding that sign-off does not need, the fault that r23
+found in release 2.0: the sequencer inputs carry 141 to 166 ps of hold cells
+at SS and hold at FF by 26 to 55 ps, where 8 ps is needed, and the sample
+inputs carry up to 308 ps of hold cells at SS and hold by 74 to 79 ps,
+which leaves the worst of them +23.3 ps of setup. The grade therefore
+repairs the port inputs' hold once, after routing, against the sign-off's
+own reference, and not at the tree stage, so that each input carries the
+cells that sign-off needs and no more. The spare clusters
+go in as in release 2.1, at the same grid and on the routed database before
+fill.
+
+Files and builds
+~~~~~~~~~~~~~~~~
+
+The grade sits beside releases 1.0 to 2.2 and changes no file that they
+read, so they still rebuild byte for byte and ``make signoff`` gives their
+fifteen sign-offs as before.
+
+=========================  ============================================================
+Item                       Place
+=========================  ============================================================
+RTL                        ``rtl_1250mhz/``, every module as a plain source file,
+                           started from release 2.2's patched sources; REVISION
+                           reads 0x30
+Bench, model, generator    release 2.2's with ``eco/1250mhz/bench.patch`` and
+                           ``eco/1250mhz/model.patch``
+Cases                      ``tests/cases_1250mhz/grade``
+Constraints                ``constraints/1250mhz/``
+Layout settings            ``flow/1250mhz/``, each sourcing release 2.0's
+Configurations             ``signoff/iqe_channel_1250mhz.toml``,
+                           ``signoff/iqe_top_1250mhz.toml``,
+                           ``signoff/iqe_top_revb_1250mhz.toml``
+Make rules, build folder   ``scripts/release30.mk``, ``build/1250mhz/``
+=========================  ============================================================
+
+The RTL is kept as whole files rather than a patch, so that a reader sees
+the grade's design in its sources. Today the configurations point at the
+trial's release 2.2 sources and databases, and part two points them at the
+grade's.

@@ -10,7 +10,9 @@ or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
 release 2.0 lays out release 1.1's sources again (r16 to r22), and
 release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25), and
-release 2.2 a metal-only change on release 2.1's (r26 to r30). Each row names the
+release 2.2 a metal-only change on release 2.1's (r26 to r30). Release 3.0,
+the 1.25 GHz grade, has its bench and cases (r31) and a trial of release
+2.2's RTL at 0.8 ns (r32), and no RTL of its own yet. Each row names the
 commit it was made from and its record; a row marked "trial" came from a
 work tree that was never committed, and its record says what it held.
 
@@ -473,3 +475,27 @@ work tree that was never committed, and its record says what it held.
      - \-
      - 6,574 die, 90,731 box
      - r30_release_2_2_clean_clone.rst
+   * - r31
+     - f57510a
+     - iqe_top, iqe_channel
+     - release 3.0's bench, model and case sets at 0.8 ns: release 2.2's RTL and synthesized netlists pass the 18-cycle set (throughput 20.000, latency 18); the grade's bench at 1.0 ns gives release 2.2's figures; the failure cases fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r31_grade_bench.rst
+   * - r32
+     - 47aeb51
+     - all levels
+     - trial, release 2.2's RTL at 0.8 ns on release 2.0's floorplans: placed, routed (router's timer; sign-off timing at the partition), power and IR at 1.25 GHz on today's grid and three variants; early sign-off PARTIAL with every check passing at each level
+     - +47.1, +48.4, +68.4 placed; +21.1, +23.3, +28.6 routed; +26.8 partition sign-off
+     - 0
+     - +11.7 (partition sign-off), +9.1, +9.6
+     - 0
+     - 0
+     - 20,299 / 23,832 / 23,506
+     - 6,574 die, 90,731 box
+     - r32_trial_1250mhz.rst
