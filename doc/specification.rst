@@ -937,8 +937,8 @@ Reading                         Partition   Top, A      Top, B
 ==============================  ==========  ==========  ==========
 Placed, ideal clocks            +47.1       +48.4       +68.4
 Routed, the flow's extraction   +21.1       +23.3       +28.6
-Routed, sign-off timing         +26.8       not run     not run
-Hold at FF, routed              +11.7       +9.1        +9.6
+Routed, sign-off timing         +26.8       +28.0       +32.2
+Hold at FF, sign-off            +11.7       +9.1        +9.6
 ==============================  ==========  ==========  ==========
 
 Paths that touch the memories rest on their typical-only views and are

@@ -490,10 +490,10 @@ work tree that was never committed, and its record says what it held.
    * - r32
      - 47aeb51
      - all levels
-     - trial, release 2.2's RTL at 0.8 ns on release 2.0's floorplans: placed, routed (router's timer; sign-off timing at the partition), power and IR at 1.25 GHz on today's grid and three variants; early sign-off PARTIAL with every check passing at each level
-     - +47.1, +48.4, +68.4 placed; +21.1, +23.3, +28.6 routed; +26.8 partition sign-off
+     - trial, release 2.2's RTL at 0.8 ns on release 2.0's floorplans: placed, routed, sign-off timing at every level, power and IR at 1.25 GHz on today's grid and three variants; early sign-off PARTIAL with every check passing at each level
+     - +47.1, +48.4, +68.4 placed; +21.1, +23.3, +28.6 routed (flow); +26.8, +28.0, +32.2 sign-off
      - 0
-     - +11.7 (partition sign-off), +9.1, +9.6
+     - +11.7, +9.1, +9.6 (sign-off)
      - 0
      - 0
      - 20,299 / 23,832 / 23,506

@@ -130,6 +130,17 @@ at 18 cycles.
 cases, hex files byte for byte (tampering with a committed file was seen to
 fail it).
 
+CI (``.ci/run`` on a clean clone of 245eb71, with an empty HOME) builds
+the grade's source, regenerates and compares both sets, and runs the three
+bench checks above; it passed in 13 min 9 s::
+
+   grade-cases: release22 is what the generator writes
+   grade-cases: grade is what the generator writes
+   grade-cases: at 1 ns the generator gives release 2.2's 13 cases
+   figures: bench_throughput_gsps=16 bench_latency_cycles=18 bench_cycles=4520
+   figures: bench_throughput_gsps=20 bench_latency_cycles=18 bench_cycles=5550
+   figures: bench_throughput_gsps=20 bench_latency_cycles=18 bench_cycles=5550
+
 Not done
 --------
 

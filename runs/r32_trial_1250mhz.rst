@@ -20,7 +20,8 @@ Slack
 
 Setup at SS, func, 0.8 ns, in ps. "Flow" is the router's timer on its own
 extraction, "sign-off" the sign-off command's timing (``--only
-slack,clocks``) on the routed partition.
+slack,clocks``, every mode and corner, in ``make trial-signoff``) on the
+routed layouts; the tops are timed over the routed partition's views.
 
 ==========================================  ============  ============  ============
 Reading                                     Partition     Top, A        Top, B
@@ -29,22 +30,35 @@ Synthesized cells                           17,383        12,541        as A
 Placed, ideal clocks (worst, TNS)           +47.1, 0      +48.4, 0      +68.4, 0
 Routed, flow (worst, TNS)                   +21.1, 0      +23.3, 0      +28.6, 0
 Routed, flow: hold at FF                    +11.9         +9.1          +9.6
-Routed, sign-off: setup, hold               +26.8, +11.7  not run       not run
+Routed, sign-off: setup, hold               +26.8, +11.7  +28.0, +9.1   +32.2, +9.6
 Routed cells                                20,299        23,832        23,506
 Router violations after detailed routing    0             0             0
 ==========================================  ============  ============  ============
 
-The partition's sign-off run::
+The sign-off runs::
 
+   iqe_channel_1250mhz_slack
    PASS  slack        36 of 36 items passed, 67 s
            note: paths that touch fakeram_256x128, fakeregfile_128x64 are estimates: the timing views are typical only
    PASS  clocks       16 of 16 items passed, 181 s
    figures: period_ns=0.8 setup_slack_ns=0.026782 hold_slack_ns=0.011723
 
+   iqe_top_1250mhz_slack
+   PASS  slack        36 of 36 items passed, 102 s
+           note: timed by the project's Liberty views as given, not flat: iqe_channel
+   PASS  clocks       16 of 16 items passed, 296 s
+   figures: period_ns=0.8 setup_slack_ns=0.028022 hold_slack_ns=0.009103
+
+   iqe_top_revb_1250mhz_slack
+   PASS  slack        36 of 36 items passed, 95 s
+   PASS  clocks       16 of 16 items passed, 295 s
+   figures: period_ns=0.8 setup_slack_ns=0.032185 hold_slack_ns=0.009553
+
 Release 2.0 at 1.0 ns read +57.9 ps at the partition's placement and +49.0
 ps at sign-off. The trial loses more between placement and routing (26 ps
 against 9), since the tree's skew and the wires weigh more against a
-shorter period, but keeps more than 20 ps at both levels.
+shorter period, but keeps more than 20 ps at both levels in the router's
+timer and 26.8 to 32.2 ps in the sign-off's.
 
 Early sign-off
 --------------
@@ -94,6 +108,7 @@ Filter saturation                            4/2    72.3    \-        200.3  12.
 Rotator partial products (cos to pp)         20/15  54.5    \-        635.4  2.2    30.7   47.2
 Rotator rounding                             17/17  81.6    \-        608.8  3.3    28.2   48.2
 Rotator saturation                           7/6    102.6   \-        258.3  2.9    28.4   377.8
+Delay line staging and read address          8/7    97.7    \-        322.3  5.7    37.6   306.7
 Delay line memory read and pair              4/3    99.9    \-        281.2  21.7   47.1   320.1
 Profile store memory read to shadow          0/0    239.8   \-        0.0    22.7   28.9   478.7
 Profile store swap (shadow to active)        1/1    106.6   \-        62.5   10.7   40.0   550.3
@@ -227,8 +242,8 @@ Not done
 --------
 
 The trial has no spare cells, and no flat timing or clock balance across
-the hierarchy was run on it. The sign-off's timing ran on the routed
-partition alone; the tops' figures are the flow's. The hold padding at the
+the hierarchy was run on it; the tops' sign-off timing takes the partition's
+views as given. The hold padding at the
 tops' inputs was not trimmed to see how much setup it gives back. The
 partition's clock reached the profile store's gated registers 38 ps after
 the filter's, which is most of what it lost from placement to routing; why

@@ -360,6 +360,8 @@ R30_GRID_RUNS := \
 	"iqe_channel_1250mhz_route power,ir,routing,lvs signoff/iqe_channel_1250mhz_routed.toml" \
 	"iqe_top_1250mhz_route power,ir signoff/iqe_top_1250mhz_routed.toml" \
 	"iqe_top_revb_1250mhz_route power,ir signoff/iqe_top_revb_1250mhz_routed.toml" \
+	"iqe_top_1250mhz_slack slack,clocks signoff/iqe_top_1250mhz_routed.toml" \
+	"iqe_top_revb_1250mhz_slack slack,clocks signoff/iqe_top_revb_1250mhz_routed.toml" \
 	"iqe_channel_1250mhz_grid_m5_wide power,ir,routing,lvs signoff/iqe_channel_1250mhz_routed.toml -D folder=$(R30_M5_WIDE)/iqe_channel" \
 	"iqe_top_1250mhz_grid_m5_wide power,ir signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_M5_WIDE)/iqe_top \
 	  -D partition=$(R30_M5_WIDE)/iqe_channel -D partition_report=$(R30_SO)/iqe_channel_1250mhz_grid_m5_wide/report.json" \
