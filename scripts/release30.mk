@@ -352,22 +352,26 @@ trial-grid-both: $(R30_BOTH)/iqe_top/timing_route/stamp
 # ---- the sign-off's timing, power and IR on the routed trial and its grid variants
 
 # Each run has its own folder. A top counts each partition with the power of the partition's own
-# run, which it finds by the run's report and GDS, so the partition's runs come first. The runs
-# follow one another and every one of them runs, and the rule fails at the end if any failed.
+# run, which it finds by the run's report and GDS, so the partition's runs come first. Each entry
+# gives the verdict that the run must end in: partial, or ir where today's grid gives the tops
+# more drop than their share (the finding that the grade's grid answers), so that run must fail on
+# ir alone. Every run runs, and the rule fails at the end if any ended otherwise.
 R30_SO := $(SIGNOFF_RUNS)
 R30_GRID_RUNS := \
-	"iqe_channel_1250mhz_slack slack,clocks signoff/iqe_channel_1250mhz_routed.toml" \
-	"iqe_channel_1250mhz_route power,ir,routing,lvs signoff/iqe_channel_1250mhz_routed.toml" \
-	"iqe_top_1250mhz_route power,ir signoff/iqe_top_1250mhz_routed.toml" \
-	"iqe_top_revb_1250mhz_route power,ir signoff/iqe_top_revb_1250mhz_routed.toml" \
-	"iqe_top_1250mhz_slack slack,clocks signoff/iqe_top_1250mhz_routed.toml" \
-	"iqe_top_revb_1250mhz_slack slack,clocks signoff/iqe_top_revb_1250mhz_routed.toml" \
-	"iqe_channel_1250mhz_grid_m5_wide power,ir,routing,lvs signoff/iqe_channel_1250mhz_routed.toml -D folder=$(R30_M5_WIDE)/iqe_channel" \
-	"iqe_top_1250mhz_grid_m5_wide power,ir signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_M5_WIDE)/iqe_top \
+	"iqe_channel_1250mhz_slack partial slack,clocks signoff/iqe_channel_1250mhz_routed.toml" \
+	"iqe_channel_1250mhz_route partial power,ir,routing,lvs signoff/iqe_channel_1250mhz_routed.toml" \
+	"iqe_top_1250mhz_route ir power,ir signoff/iqe_top_1250mhz_routed.toml" \
+	"iqe_top_revb_1250mhz_route ir power,ir signoff/iqe_top_revb_1250mhz_routed.toml" \
+	"iqe_top_1250mhz_slack partial slack,clocks signoff/iqe_top_1250mhz_routed.toml" \
+	"iqe_top_revb_1250mhz_slack partial slack,clocks signoff/iqe_top_revb_1250mhz_routed.toml" \
+	"iqe_channel_1250mhz_grid_m5_wide partial power,ir,routing,lvs signoff/iqe_channel_1250mhz_routed.toml \
+	  -D folder=$(R30_M5_WIDE)/iqe_channel" \
+	"iqe_top_1250mhz_grid_m5_wide partial power,ir signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_M5_WIDE)/iqe_top \
 	  -D partition=$(R30_M5_WIDE)/iqe_channel -D partition_report=$(R30_SO)/iqe_channel_1250mhz_grid_m5_wide/report.json" \
-	"iqe_top_1250mhz_grid_m6_fine power,ir,routing signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_M6_FINE)/iqe_top" \
-	"iqe_top_revb_1250mhz_grid_m6_fine power,ir,routing signoff/iqe_top_revb_1250mhz_routed.toml -D folder=$(R30_M6_FINE)/iqe_top_revb" \
-	"iqe_top_1250mhz_grid_both power,ir signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_GRID)/both/iqe_top \
+	"iqe_top_1250mhz_grid_m6_fine partial power,ir,routing signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_M6_FINE)/iqe_top" \
+	"iqe_top_revb_1250mhz_grid_m6_fine partial power,ir,routing signoff/iqe_top_revb_1250mhz_routed.toml \
+	  -D folder=$(R30_M6_FINE)/iqe_top_revb" \
+	"iqe_top_1250mhz_grid_both partial power,ir signoff/iqe_top_1250mhz_routed.toml -D folder=$(R30_GRID)/both/iqe_top \
 	  -D partition=$(R30_M5_WIDE)/iqe_channel -D partition_report=$(R30_SO)/iqe_channel_1250mhz_grid_m5_wide/report.json"
 
 .PHONY: trial-signoff
@@ -375,9 +379,15 @@ R30_GRID_RUNS := \
 trial-signoff: trial-routed trial-grid-m5-wide trial-grid-m6-fine trial-grid-m6-fine-revb trial-grid-both grade-source
 	@failed=""; \
 	for run in $(R30_GRID_RUNS); do \
-	  set -- $$run; name=$$1; checks=$$2; shift 2; \
-	  $(SIGNOFF) run "$$@" --only $$checks --out $(R30_SO)/$$name > $(R30_SO)/$$name.log 2>&1 || failed="$$failed $$name"; \
-	  echo "$$name: $$(grep -h '^figures:' $(R30_SO)/$$name.log)"; \
-	  tail -n 1 $(R30_SO)/$$name.log; \
+	  set -- $$run; name=$$1; expect=$$2; checks=$$3; shift 3; \
+	  $(SIGNOFF) run "$$@" --only $$checks --out $(R30_SO)/$$name > $(R30_SO)/$$name.log 2>&1; \
+	  verdict=$$(tail -n 1 $(R30_SO)/$$name.log); \
+	  echo "$$name: $$(grep -h '^figures:' $(R30_SO)/$$name.log)"; echo "$$verdict"; \
+	  case $$expect in \
+	    partial) echo "$$verdict" | grep -q '^SIGNOFF PARTIAL ' || failed="$$failed $$name" ;; \
+	    ir) echo "$$verdict" | grep -q '^SIGNOFF FAIL .*: 1 passed; failed: ir; ' || failed="$$failed $$name" ;; \
+	    *) failed="$$failed $$name(no verdict expected)" ;; \
+	  esac; \
 	done; \
-	if [ -n "$$failed" ]; then echo "trial-signoff: FAIL:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "trial-signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "trial-signoff: PASS, every run ended as it must"
