@@ -54,11 +54,13 @@ The sign-off runs::
    PASS  clocks       16 of 16 items passed, 295 s
    figures: period_ns=0.8 setup_slack_ns=0.032185 hold_slack_ns=0.009553
 
-Release 2.0 at 1.0 ns read +57.9 ps at the partition's placement and +49.0
-ps at sign-off. The trial loses more between placement and routing (26 ps
-against 9), since the tree's skew and the wires weigh more against a
-shorter period, but keeps more than 20 ps at both levels in the router's
-timer and 26.8 to 32.2 ps in the sign-off's.
+Release 2.0 at 1.0 ns read +57.9 ps at the partition's placement and +49.9
+ps at sign-off; in the router's timer its partition lost 12.9 ps from
+placement to routing and its tops 24.9 and 33.6 ps. The trial's partition
+loses 26.0 ps, mostly as clock skew between the profile store's gated
+registers and the filter (below), and its tops 25.1 and 39.8 ps, but every
+level keeps more than 20 ps in the router's timer and 26.8 to 32.2 ps in
+the sign-off's.
 
 Early sign-off
 --------------
@@ -237,6 +239,14 @@ Release 2.2 at 1.0 GHz read 23.7 mW and 0.472% at the partition and 206.1 mW
 and 1.128% at the top (r29). Today's top grid therefore misses the 1.25% at
 1.25 GHz, as the design review's row G4 expected, and the wider partition
 straps bring both levels within it.
+
+``make trial-signoff`` makes every sign-off run of this record with the
+committed configurations, one after another, and checks each verdict: today's
+grid must fail the tops on IR alone, and every other run must end PARTIAL.
+From the built layouts it took 44 min 56 s and gave every figure above
+again::
+
+   trial-signoff: PASS, every run ended as it must
 
 Not done
 --------
