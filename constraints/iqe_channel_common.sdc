@@ -128,8 +128,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to $dsp_synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_dsp] -to $ring_synchronizers
 set_false_path -hold -from [get_clocks clk_dsp] -to $ring_synchronizers
 
-# DELAY and ENABLE are held still in clk_ring while the settings transfer is in flight, and their
-# clk_dsp copies load only when take is high, at the third clk_dsp edge after the request toggles.
+# DELAY and ENABLE can change at any clk_ring edge, also while a transfer is in flight. Their clk_dsp
+# copies load only when take is high, at most five clk_dsp edges after the request toggles (the
+# transfer at the end of a crossing's reset), so before the next clk_ring edge can change them as
+# long as clk_dsp runs at least five times as fast as clk_ring.
 set settings [get_cells {u_ring_node.delay* u_ring_node.enable*}]
 set_max_delay 1000 -ignore_clock_latency -from $settings -to [get_clocks clk_dsp]
 set_false_path -hold -from $settings -to [get_clocks clk_dsp]

@@ -82,7 +82,7 @@ reason = "acknowledge toggle of a transfer, taken back by a two-register synchro
 scheme = "qualified"
 from = ["u_ring_node.delay", "u_ring_node.enable", "u_ring_node.profile_addr", "u_ring_node.profile_data"]
 modes = ["func", "shift"]
-reason = "settings and profile buffer stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+reason = "the profile buffer stays still in clk_ring until its transfer is acknowledged, and the settings can change at any clk_ring edge; clk_dsp copies both only when take, from the request synchronizer, is high, at most five clk_dsp edges after the request toggles, so before the next clk_ring edge while clk_dsp runs at least five times as fast as clk_ring"
 
 [[crossing]]
 scheme = "qualified"

@@ -79,13 +79,13 @@ reason = "acknowledge toggle of a transfer, taken back by a two-register synchro
 scheme = "qualified"
 from = ["u_ring_node.delay", "u_ring_node.enable", "u_ring_node.profile_addr", "u_ring_node.profile_data"]
 modes = ["func", "shift"]
-reason = "settings and profile buffer stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+reason = "the profile buffer stays still in clk_ring until its transfer is acknowledged, and the settings can change at any clk_ring edge; clk_dsp copies both only when take, from the request synchronizer, is high, at most five clk_dsp edges after the request toggles, so before the next clk_ring edge while clk_dsp runs at least five times as fast as clk_ring"
 
 [[crossing]]
 scheme = "qualified"
 from = ["spare_c14_reg"]
 modes = ["func", "shift"]
-reason = "FMT, held in this spare register by release 2.2, changes only by the CTRL write that starts the settings transfer and is copied into clk_dsp with ENABLE when take is high"
+reason = "FMT, held in this spare register by release 2.2, is written with ENABLE by a CTRL write and copied into clk_dsp with it when take is high, so it crosses as ENABLE does"
 
 # scan
 [[inserted]]

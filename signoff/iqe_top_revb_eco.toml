@@ -60,7 +60,7 @@ reason = "acknowledge toggle of the settings transfer, taken back by a two-regis
 scheme = "qualified"
 from = ["u_ring_master.offset_low", "u_ring_master.freq3", "u_ring_master.shape", "u_ring_master.gain", "u_ring_master.noise"]
 modes = ["func", "shift"]
-reason = "generator settings stay still in clk_ring while their transfer is in flight, and clk_dsp copies them only when take, from the request synchronizer, is high"
+reason = "generator settings can change at any clk_ring edge; clk_dsp copies them only when take, from the request synchronizer, is high, at most five clk_dsp edges after the request toggles, so before the next clk_ring edge while clk_dsp runs at least five times as fast as clk_ring"
 
 [[crossing]]
 scheme = "static"

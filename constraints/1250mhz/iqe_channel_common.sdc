@@ -133,9 +133,11 @@ set_false_path -hold -from [get_clocks clk_ring] -to $dsp_synchronizers
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_dsp] -to $ring_synchronizers
 set_false_path -hold -from [get_clocks clk_dsp] -to $ring_synchronizers
 
-# DELAY, ENABLE and FMT are held still in clk_ring while the settings transfer is in flight, and
-# their clk_dsp copies load only when take is high, at the third clk_dsp edge after the request
-# toggles. FMT is written with ENABLE by the same CTRL write, so it takes ENABLE's bound.
+# DELAY, ENABLE and FMT can change at any clk_ring edge, also while a transfer is in flight. Their
+# clk_dsp copies load only when take is high, at most five clk_dsp edges after the request toggles
+# (the transfer at the end of a crossing's reset), so before the next clk_ring edge can change them
+# as long as clk_dsp runs at least five times as fast as clk_ring. FMT is written with ENABLE by the
+# same CTRL write, so it takes ENABLE's bound.
 set settings [get_cells {u_ring_node.delay* u_ring_node.enable* u_ring_node.format*}]
 set_max_delay 800 -ignore_clock_latency -from $settings -to [get_clocks clk_dsp]
 set_false_path -hold -from $settings -to [get_clocks clk_dsp]

@@ -158,8 +158,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to $dsp_synchronizers
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_dsp] -to $ring_synchronizers
 set_false_path -hold -from [get_clocks clk_dsp] -to $ring_synchronizers
 
-# OFF, K, G and NE are held still in clk_ring while the settings transfer is in flight, and the
-# generator copies them only when take is high, at the third clk_dsp edge after the request toggles.
+# OFF, K, G and NE can change at any clk_ring edge, also while a transfer is in flight. The
+# generator copies them only when take is high, at most five clk_dsp edges after the request toggles
+# (the transfer at the end of a crossing's reset), so before the next clk_ring edge can change them
+# as long as clk_dsp runs at least five times as fast as clk_ring.
 set settings [get_cells {u_ring_master.offset_low* u_ring_master.freq3* u_ring_master.shape* u_ring_master.gain* u_ring_master.noise*}]
 set_max_delay 800 -ignore_clock_latency -from $settings -to [get_clocks clk_dsp]
 set_false_path -hold -from $settings -to [get_clocks clk_dsp]
