@@ -182,9 +182,10 @@ runs/.
        carries, so the data is not held still for the whole handshake.
      - minor
      - No change. The clk_dsp side copies the data three clk_dsp edges after
-       REQ toggles, before the next clk_ring edge, at any ratio of three or
-       more; the interface states this ratio. The profile buffer is held by
-       BUSY in any case.
+       REQ toggles, and five after it for the transfer at the end of a
+       crossing's reset, so before the next clk_ring edge at any ratio of
+       five or more; the interface states this ratio. The profile buffer is
+       held by BUSY in any case.
      - Reasoning only; no test runs the clocks closer than 10:1.
    * - C1
      - The outline was not among the locked limits, so a later run could

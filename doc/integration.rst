@@ -58,7 +58,8 @@ without a driving cell, so the chip's own driver counts on top of them.
 ``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and active low, and are
 synchronized inside. Each must stay low for at least 8 clk_ring cycles (80
 ns) with both clocks running. A reset of one domain alone is allowed at any
-time; doc/interface.rst says what each does.
+time; doc/interface.rst says what each does. clk_ring may stop, between
+frames or inside one, while neither reset is low.
 
 Port budgets
 ------------

@@ -193,7 +193,7 @@ disable or reset are never read as valid, whatever the memory holds.
 
 A change of DELAY needs no care from software: from the edges that the rule
 above gives, the line follows the new D. ENABLE comes from ring frames, so
-it changes at most once in 40 clk_dsp cycles, and a disable always lasts
+it changes at most once in four clk_ring cycles, and a disable always lasts
 longer than the three-edge depth of the line.
 
 Filter
@@ -481,7 +481,7 @@ Address  Name      Access  Reset  Function
 0x01     FREQ1     RW      0x00   OFF bits 15:8
 0x02     FREQ2     RW      0x00   OFF bits 23:16
 0x03     FREQ3     RW      0x00   OFF bits 31:24; a write sends the settings
-0x04     SHAPE     RW      0x01   K in bits 3:0; a write of 0 stores 1; sends the settings
+0x04     SHAPE     RW      0x01   K in bits 3:0; a write whose bits 3:0 are 0 stores 1; sends the settings
 0x05     GAIN      RW      0x00   G in bits 2:0; sends the settings
 0x06     NOISE     RW      0x00   NE in bit 0; sends the settings
 0x07     STATUS    R       \-     bit 1 DSPRST, bit 2 XFER
@@ -516,7 +516,10 @@ STATUS bits:
 
 * BUSY: a committed profile write has not been acknowledged. It is set by
   COMMIT and cleared only by the acknowledge or a ring reset.
-* DSPRST: the clk_dsp end of the node's crossings is in reset.
+* DSPRST: shows the node's clk_ring cross reset. A read whose data byte
+  passes the node at edge x returns 1 for e + 4 <= x < R at a channel and
+  e + 3 <= x < R at node 0, where R is the crossing's first edge out of
+  reset (e' + 5 and e' + 4, with e and e' as in `Reset chain`_).
 * XFER: a settings transfer is in flight or pending.
 
 * FMT (release 2.2): 1 selects offset binary output samples, 0 two's
@@ -535,10 +538,14 @@ settings (DELAY, ENABLE and, from release 2.2, FMT), the channel's profile write
 128-bit buffer), and the master's settings (OFF, K, G, NE). Each has a
 request toggle REQ in clk_ring and an acknowledge toggle ACK in clk_dsp.
 The data stays in the clk_ring registers. The clk_dsp side copies it three
-clk_dsp edges after REQ toggles, before the next clk_ring edge could change
-it, so a transfer needs clk_dsp to run at least three times as fast as
-clk_ring, as it does in the functional mode. The profile buffer is also
-held by BUSY, which refuses writes to it until the acknowledge.
+clk_dsp edges after REQ toggles. The transfer at the end of a crossing's
+reset toggles REQ at the crossing's first clk_ring edge out of reset, while
+the clk_dsp end is still in reset, so S1 first takes it at the third clk_dsp
+edge after that edge and the copy is taken at the fifth. Either copy comes
+before the next clk_ring edge could change the data, so a transfer needs
+clk_dsp to run at least five times as fast as clk_ring. The functional mode
+runs it ten times as fast. The profile buffer is also held by BUSY, which
+refuses writes to it until the acknowledge.
 
 A transfer that starts at clk_ring edge r:
 
@@ -547,12 +554,13 @@ A transfer that starts at clk_ring edge r:
    register S3. At clk_dsp edges d1 < d2 < d3, the first three after r, S1
    takes REQ at d1, S2 takes S1 at d2, and at d3 S3 takes S2. The copy is
    taken at d3, because S2 and S3 differed before it.
-3. Settings: ACK takes S3 at d3. Profile write: the holding register is
+3. Settings: ACK takes S2 at d3, as S3 does. Profile write: the holding register is
    loaded at d3, the memory write follows as described under `Profile
    writes`_, and ACK toggles at the write's edge.
 4. The clk_ring end synchronizes ACK through two registers. The transfer is
-   complete at the first clk_ring edge at which the second of them equals
-   REQ.
+   complete at the edge at which the second of them takes REQ's value. XFER
+   and BUSY read 0 from the next edge, and a pending transfer starts at that
+   edge.
 
 The two ends are reset in order, so that neither takes the other's reset
 for a handshake. A flag UP is 0 while the clk_ring end is in reset and 1
@@ -595,9 +603,9 @@ cross, clk_ring end    clk_ring    REQ, ACK synchronizers, XFER, and through UP 
 
 If edge e is the first clock edge to sample a raw reset low, the top's
 registers hold their reset values from edge e + 3 on and a channel's from
-edge e + 4 on. Release counts the same way: if edge e is the first to sample
-the raw reset high, the top's registers hold reset values up to edge e + 3
-and compute from edge e + 4, and a channel's compute from edge e + 5. The
+edge e + 4 on. Release counts the same way: if edge e' is the first to sample
+the raw reset high, the top's registers hold reset values up to edge e' + 3
+and compute from edge e' + 4, and a channel's compute from edge e' + 5. The
 cross resets follow the same count in their own clocks.
 
 What each reset does

@@ -98,10 +98,12 @@ clears both ends of every crossing. The partition gets four registered
 synchronous resets, because ASAP7 scan flops have no asynchronous reset.
 
 All crossings go from clk_ring to clk_dsp through one toggle handshake
-(``iqe_xfer``): the data stays in clk_ring registers while REQ crosses a
+(``iqe_xfer``): the data is kept in clk_ring registers while REQ crosses a
 two-register synchronizer, and the clk_dsp side copies it when the
-synchronized REQ changes. There are three such transfers in each channel
-and one in the ring master. The data paths of a transfer are bounded by
+synchronized REQ changes, three clk_dsp edges after REQ toggles (five for
+the transfer at the end of a crossing's reset), before the next clk_ring
+edge can change the data. There are two such transfers in each channel and
+one in the ring master. The data paths of a transfer are bounded by
 set_max_delay of 1.0 ns with no hold check, well under the three clk_dsp
 cycles from REQ to the copy.
 
