@@ -258,6 +258,7 @@ ci:
 	$(SIGNOFF) lock
 	@for config in signoff/iqe_channel_r21.toml signoff/iqe_top_r21.toml signoff/iqe_top_revb_r21.toml \
 	  signoff/iqe_channel_r22.toml signoff/iqe_top_r22.toml signoff/iqe_top_revb_r22.toml \
+	  signoff/iqe_channel_r23.toml signoff/iqe_top_r23.toml signoff/iqe_top_revb_r23.toml \
 	  signoff/iqe_top_gradebench_1ns.toml signoff/iqe_channel_1250mhz.toml signoff/iqe_top_1250mhz.toml \
 	  signoff/iqe_top_revb_1250mhz.toml signoff/iqe_channel_1250mhz_routed.toml signoff/iqe_top_1250mhz_routed.toml \
 	  signoff/iqe_top_revb_1250mhz_routed.toml; do \
@@ -277,6 +278,9 @@ ci:
 	$(MAKE) r22-source
 	$(SIGNOFF) run signoff/iqe_channel_r22.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_r22
 	$(SIGNOFF) run signoff/iqe_top_r22.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_r22
+	$(MAKE) r23-source
+	$(SIGNOFF) run signoff/iqe_channel_r23.toml --only lock,design,bench --out $(BUILD)/signoff/ci_channel_r23
+	$(SIGNOFF) run signoff/iqe_top_r23.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_r23
 	$(MAKE) -j3 grade-cases
 	$(SIGNOFF) run signoff/iqe_top_gradebench_1ns.toml --only lock,design,bench --out $(BUILD)/signoff/ci_grade_bench_1ns
 	$(SIGNOFF) run signoff/iqe_top_1250mhz.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_1250mhz
@@ -292,12 +296,13 @@ ci:
 	  --block-chains $(R2_CHANNEL)/scan/chains.json --lef $(R2_CHANNEL)/abstract/iqe_channel.lef
 
 clean:
-	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21 $(BUILD)/r22 $(BUILD)/1250mhz
+	rm -rf $(CHANNEL) $(TAPS3) $(TOP) $(TOP_REVB) $(BUILD)/eco $(BUILD)/r2 $(BUILD)/r21 $(BUILD)/r22 $(BUILD)/r23 $(BUILD)/1250mhz
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include scripts/release2.mk
 -include scripts/release21.mk
 -include scripts/release22.mk
+-include scripts/release23.mk
 -include scripts/grade_bench.mk
 -include scripts/release30.mk
 -include scripts/release30_units.mk

@@ -26,7 +26,7 @@ Clocks                     ``clk_dsp`` 1.0 ns, ``clk_ring`` 10 ns, asynchronous
 Modes                      ``func``, ``shift`` (both clocks at 10 ns)
 Resets                     ``rst_dsp_n``, ``rst_ring_n``, active low, asynchronous at the top
 Filter size                ``iqe_pkg::TAPS``, taps per real FIR (2 or 3)
-Sign-off configurations    signoff/iqe_channel.toml, signoff/iqe_top.toml, signoff/iqe_top_revb.toml (release 1.0); the same names with ``_eco`` (release 1.1), ``_r2`` (release 2.0) and ``_r21`` (release 2.1)
+Sign-off configurations    signoff/iqe_channel.toml, signoff/iqe_top.toml, signoff/iqe_top_revb.toml (release 1.0); the same names with ``_eco`` (release 1.1), ``_r2`` (release 2.0), ``_r21`` (release 2.1), ``_r22`` (release 2.2) and ``_r23`` (release 2.3)
 =========================  ==============================================
 
 Data path
@@ -817,6 +817,87 @@ FMTD and the REVISION read register, on their SE, SI and D logic, and on the
 read-back gates. The XORs on the sign bits and the AOI21 on the read data lie
 between scanned registers and are tested through them, except for the FMTD
 input, which is constant in scan. The bench covers these functions.
+
+Release 2.3: XFER after a crossing's reset, in metal
+----------------------------------------------------
+
+Release 2.3 mends one fault of STATUS.XFER at every node. At the first
+clk_ring edge of a crossing's reset the ACK synchronizer and ``started``
+clear, while REQ is cleared one edge later (interface specification,
+Register transfers between clocks), so ``in_flight`` (REQ against the
+synchronized ACK) is 1 for that one edge when REQ was 1. A STATUS read whose
+data byte passes a channel node at e + 5 (node 0 at e + 4) then returned
+0x06 where the interface specification requires 0x02. The RTL patch
+(``eco/r23/rtl.patch``) makes ``busy`` in ``iqe_xfer`` ``(in_flight &
+started) | pending``. ``pending`` is set only with ``started``, so ``idle``
+and the transfer's own ``fire`` term are unchanged, and only XFER differs:
+the channel's settings transfer and the ring master's. BUSY already reads
+the profile transfer's ``idle``, which requires ``started``. REVISION keeps
+0x22, since the change adds no register function.
+
+The change is made as release 2.2's was, from release 2.1's spare cells, on
+release 2.2's finished database of each level and revision. It runs
+``flow/r22/eco.tcl`` with the rows of ``flow/r23/plan.tcl``. Synthesis folded
+``busy`` into the STATUS term of each node's read data, where an AO21 (AO221
+at the master) takes ``~in_flight`` with ``~pending``. That input moves onto
+``~(in_flight & started)``:
+
+===============  ==============================================  ==================
+Level            Cells, and the input that moves                 Layers changed
+===============  ==============================================  ==================
+Partition        ``spare_c14_oai21``, A2 left on the tie-low     M1 to M4, V1 to V3
+                 net, so a NAND of ``_03132_`` (``in_flight``)
+                 and ``_18235_`` (``started``); drives A2 of
+                 ``_18979_``
+Top, revision A  ``spare_c17_xor2`` makes ``in_flight`` from     M1 to M4, V1 to V3
+                 REQ's and the ACK synchronizer's QN, and
+                 ``spare_c17_oai21`` as above NANDs it with
+                 ``_12140_`` (``started``); drives B2 of
+                 ``_16199_``
+Top, revision B  the same from ``spare_c12_xor2`` and            M1 to M4, V1 to V3
+                 ``spare_c12_oai21``
+===============  ==============================================  ==================
+
+The router draws the new wires on M2 to M3 in the partition and M2 to M4 at
+the tops, with the spacing rule of release 2.2 (twice the minimum). The
+partition's M4 and V3 change only because the cluster's tie-low net, drawn
+anew whole, loses its M4 wire. The [frozen] tables hold V4 and M5 in the
+partition and V4 to M7 at the tops, with every cell, pin, port and clock
+tree. No register is added, so no clock sink and no scan chain changes.
+
+The cells were chosen for the reach that they leave. In the partition the
+cluster's OAI21 serves where its NAND2 would have left some profile store
+registers 17.9 um from the next unused NAND2. At the tops the master's own
+cluster (c18, c13 in revision B) holds no NAND2, NOR2, INV or OAI21 any more,
+and a NOR2 with an INV from c19 (c14) would have left the master's registers
+50 um from the next of either kind. The cluster beside ``node_out_data`` bit
+1 (c17, c12) is about 28 um west of the read term, the largest distance from
+a used spare to what it joins (28.6 um in A, 28.5 um in B; 6.5 um in the
+partition). ``scripts/check_spares.py --plan`` on release 2.2's layouts
+gives the reach that changes, and the check holds these figures:
+
+=====  ======================  ======================
+Kind   Revision A (held)       Revision B (held)
+=====  ======================  ======================
+oai21  41.7 um (42)            41.2 um (42)
+xor2   27.9 um (28)            27.7 um (28)
+=====  ======================  ======================
+
+Every other kind and the whole partition keep release 2.2's held figures.
+
+The new paths are clk_ring paths from the transfer's registers to the node's
+read-data register, with setup above 9 ns at SS and hold of +86.0 ps in the
+partition, +102.6 ps in revision A and +113.0 ps in revision B at FF (the
+stage's ``new_paths.rpt``). The targets are release 2.2's, and paths off the
+change keep their setup within 2 ps of release 2.2. The XOR2 and the OAI21
+lie between scanned registers and are tested through them, but for the
+OAI21's tied A2.
+
+The bench run ``rst_dsp_fmt_status`` plays ``rst_dsp_fmt`` and then reads
+STATUS at all nine nodes at exactly e + 5 (e + 4 at node 0) after a clk_dsp
+reset alone with REQ at 1, and one edge later. It fails on release 2.2 and
+passes on release 2.3, and the sign-off plants release 2.2's ``busy`` as a
+fault that the bench must catch.
 
 Release 3.0: the 1.25 GHz grade (planned)
 -----------------------------------------

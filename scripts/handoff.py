@@ -19,8 +19,8 @@ TOP = "iqe_top"
 # Build folders and sign-off runs of each release. A level's views, GDS and resolved constraints lie
 # in its view folder, its finished DEF in its layout folder. Release 1.1 is an ECO of the partition
 # alone, so the tops keep release 1.0's layouts and take new views and GDS over the changed partition.
-# Release 2.2's spare lists also mark the spares that its metal change joined, from the level's
-# used_spares.csv beside its finished DEF.
+# From release 2.2 on, the spare lists also mark the spares that the metal changes joined, from the
+# level's used_spares.csv beside its finished DEF.
 RELEASES = {
     "1.0": {
         "partition": {"layout": "iqe_channel", "views": "iqe_channel", "signoff": "iqe_channel"},
@@ -47,6 +47,13 @@ RELEASES = {
         "partition": {"layout": "r22/iqe_channel", "views": "r22/iqe_channel", "signoff": "iqe_channel_r22"},
         "A": {"layout": "r22/iqe_top", "views": "r22/iqe_top", "signoff": "iqe_top_r22"},
         "B": {"layout": "r22/iqe_top_revb", "views": "r22/iqe_top_revb", "signoff": "iqe_top_revb_r22"},
+        "spares": True,
+        "used_spares": True,
+    },
+    "2.3": {
+        "partition": {"layout": "r23/iqe_channel", "views": "r23/iqe_channel", "signoff": "iqe_channel_r23"},
+        "A": {"layout": "r23/iqe_top", "views": "r23/iqe_top", "signoff": "iqe_top_r23"},
+        "B": {"layout": "r23/iqe_top_revb", "views": "r23/iqe_top_revb", "signoff": "iqe_top_revb_r23"},
         "spares": True,
         "used_spares": True,
     },

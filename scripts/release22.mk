@@ -170,19 +170,6 @@ signoff-2.2: r22-gds r22-synth
 	if [ -n "$$failed" ]; then echo "signoff-2.2: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-2.2: PASS, every level of release 2.2 and every own check"
 
-# every release, each to the end whatever the others gave
-.PHONY: signoff
-
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-2.2 || status=1; \
-	if [ $$status != 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
-	echo "signoff: PASS, releases 1.0, 1.1, 2.0, 2.1 and 2.2"
-
 # ---- hand-off of release 2.2
 
 # $(call r22_top_abstract_rule,FOLDER,SETTINGS,RELEASE_21_FOLDER): the finished top's LEF and Liberty,
@@ -223,7 +210,7 @@ $(R22_CHANNEL)/sdc/stamp: FORCE
 $(eval $(call resolved_sdc_rule,$(R22_TOP),iqe_top,$(HANDOFF_RUNS)/iqe_top_r22,$(R22_CHANNEL)/abstract/iqe_channel_{corner}.lib))
 $(eval $(call resolved_sdc_rule,$(R22_TOP_REVB),iqe_top,$(HANDOFF_RUNS)/iqe_top_revb_r22,$(R22_CHANNEL)/abstract/iqe_channel_{corner}.lib))
 
-.PHONY: handoff-2.2 handoff
+.PHONY: handoff-2.2
 
 handoff-2.2: $(R22_CHANNEL)/abstract/stamp $(R22_TOP)/abstract/stamp $(R22_TOP_REVB)/abstract/stamp \
 	$(R22_CHANNEL)/sdc/stamp $(R22_TOP)/sdc/stamp $(R22_TOP_REVB)/sdc/stamp
@@ -239,8 +226,6 @@ handoff-2.2: $(R22_CHANNEL)/abstract/stamp $(R22_TOP)/abstract/stamp $(R22_TOP_R
 	  (cd $(HANDOFF)/2.2/$$revision && grep -v '^#' MANIFEST | sha256sum -c --quiet) \
 	    && echo "handoff 2.2 $$revision: every file matches MANIFEST" || exit 1; \
 	done
-
-handoff: handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2
 
 # ---- pictures of the metal change
 

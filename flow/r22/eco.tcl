@@ -1,10 +1,12 @@
-# Release 2.2's metal change on release 2.1's finished database: spare cells joined, other cells kept
+# A metal change on the previous release's finished database: spare cells joined, other cells kept
 
 set eco_dir [file dirname [info script]]
 source [file join $eco_dir .. r2 common.tcl]
 source [file join $flow_dir corners.tcl]
 source $::env(LAYOUT_HOOKS)
-source [file join $eco_dir plan.tcl]
+# ECO_PLAN names a later release's plan; release 2.2's is beside this script
+source [expr {[info exists ::env(ECO_PLAN)] ? $::env(ECO_PLAN) : [file join $eco_dir plan.tcl]}]
+if {![info exists eco_prefix]} { set eco_prefix r22 }
 source [file join $eco_dir wires.tcl]
 
 read_db $::env(START_DB)
@@ -20,12 +22,12 @@ foreach name {timing.rpt metrics.json} {
   file rename -force [file join $stage_dir $name] [file join $stage_dir before_$name]
 }
 
-# The tops' notch pins are drawn out to the die's edge after release 2.1's last route, so the router
+# The tops' notch pins are drawn out to the die's edge after the start's last route, so the router
 # reads each against the notch's obstruction. Those markers are the start's, and the change may add none.
 set drc_before [file join $stage_dir drc_before.rpt]
 detailed_route -check_only -output_drc $drc_before -verbose 1
 set markers_before [violation_markers $drc_before]
-puts "eco: [llength $markers_before] routing markers in release 2.1's layout"
+puts "eco: [llength $markers_before] routing markers in the start's layout"
 
 # cells, places and wiring before the change
 set start_def [file join $stage_dir start.def]
@@ -74,7 +76,7 @@ foreach row $rows {
   set old [$iterm getNet]
   set net [$block findNet $target]
   if {$net eq "NULL"} {
-    if {![string match r22_* $target]} { fail "plan: no net $target" }
+    if {![string match ${eco_prefix}_* $target]} { fail "plan: no net $target" }
     set net [odb::dbNet_create $block $target]
   }
   if {$old ne "NULL"} {
@@ -137,15 +139,15 @@ foreach name $edited_nets {
 }
 
 # The change's wires keep the plan's spacing from other wires, so that the nets beside them take no
-# more coupling capacitance than in release 2.1. Each edited net but the clock and tie nets is drawn
+# more coupling capacitance than in the start's layout. Each edited net but the clock and tie nets is drawn
 # anew with that rule, but for those that keep their wires.
 lassign $eco_route_layers bottom top
-create_ndr -name r22_apart -spacing $eco_spacing_layers
+create_ndr -name ${eco_prefix}_apart -spacing $eco_spacing_layers
 foreach name $edited_nets {
   if {$name in $clock_names || $name in $kept_nets || [regexp {^spare_c\d+_(lo|hi)$} $name]} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  assign_ndr -ndr r22_apart -net $name
+  assign_ndr -ndr ${eco_prefix}_apart -net $name
 }
 
 # A kept layer within the router's reach is blocked while it runs, but for the kept wires on it.
@@ -181,7 +183,7 @@ if {$moved || [llength [$block getInsts]] != [dict size $places_before]} { fail 
 save_stage
 write_sdc [file join $stage_dir $design.sdc]
 
-# wires changed: clock nets apart, every other net of release 2.1 outside the edit, and the layers
+# wires changed: clock nets apart, every other net of the start outside the edit, and the layers
 set wiring_after [net_wiring [file join $stage_dir $stage.def]]
 set changed_clock {}
 set changed_other {}

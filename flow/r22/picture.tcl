@@ -31,6 +31,8 @@ if {![gui::enabled]} {
 }
 
 set platform $::env(PLATFORM)
+# new nets of the change: r22_* unless NET_PREFIX names a later release's
+set prefix [expr {[info exists ::env(NET_PREFIX)] && $::env(NET_PREFIX) ne "" ? $::env(NET_PREFIX) : "r22"}]
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef} {
   read_lef [file join $platform lef $lef]
@@ -104,7 +106,7 @@ foreach name [dict keys $edited] {
   if {[$net getWire] eq "NULL"} {
     fail "edited net $name has no wires"
   }
-  if {[string match r22_* $name]} {
+  if {[string match ${prefix}_* $name]} {
     incr new_nets
   } elseif {[select -type Net -name $name -highlight 2] != 1} {
     fail "edited net $name not highlighted"
@@ -112,7 +114,7 @@ foreach name [dict keys $edited] {
 }
 gui::clear_selections
 if {!$new_nets} {
-  fail "no new net (r22_*) among the edited nets"
+  fail "no new net (${prefix}_*) among the edited nets"
 }
 
 # The frame is the die, or with MARGIN the cells on the new nets and that many microns around them.
@@ -121,7 +123,7 @@ set frame [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 if {[info exists ::env(MARGIN)] && $::env(MARGIN) ne ""} {
   set xs {}
   set ys {}
-  foreach name [dict keys $edited r22_*] {
+  foreach name [dict keys $edited ${prefix}_*] {
     foreach iterm [[$block findNet $name] getITerms] {
       set box [[$iterm getInst] getBBox]
       lappend xs [$box xMin] [$box xMax]
