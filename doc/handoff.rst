@@ -3,14 +3,14 @@ Hand-off folder
 
 Chip integration receives one folder for each release and outline
 revision of the top, ``build/handoff/RELEASE/A`` and
-``build/handoff/RELEASE/B`` for releases 1.0, 1.1, 2.0, 2.1 and 2.2. Each holds the top
+``build/handoff/RELEASE/B`` for releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3. Each holds the top
 and the partition as the sign-off judged them, so the chip can place the
 top as a hard block, time it and merge its GDS. The partition's files are
 the same in both folders of a release, since both revisions hold the same
 partition. What each release after 1.0 changes is given at the end of this page.
 
 ``make handoff`` writes every release (``make handoff-1.0`` to ``make
-handoff-2.2`` write one). For release 1.0 it writes the abstracts of the
+handoff-2.3`` write one). For release 1.0 it writes the abstracts of the
 top (``make top-abstract``, and ``make top-revb-abstract`` once revision B
 is finished), checks that every pin of each abstract can be reached,
 writes the constraints of each mode and corner and checks them against
@@ -24,7 +24,7 @@ has changed since. The sign-off runs of revision A
 are ``build/signoff/iqe_channel`` and ``build/signoff/iqe_top``, and that
 of revision B's top is ``build/signoff/iqe_top_revb``; release 1.1's runs
 have the same names with ``_eco``, release 2.0's with ``_r2``, release
-2.1's with ``_r21`` and release 2.2's with ``_r22``. Each folder is finally read back
+2.1's with ``_r21``, release 2.2's with ``_r22`` and release 2.3's with ``_r23``. Each folder is finally read back
 against its manifest.
 
 Contents
@@ -311,3 +311,19 @@ Files                                       Release 2.2
 From the three passing runs of r29, ``make handoff-2.2`` writes both
 folders and reads them back against their manifests. Their LEF and pin
 tables are release 2.1's, byte for byte.
+
+What release 2.3 changes
+------------------------
+
+``make handoff-2.3`` writes ``build/handoff/2.3/A`` and ``B`` from
+``build/r23`` and the runs ``iqe_channel_r23``, ``iqe_top_r23`` and
+``iqe_top_revb_r23``, as ``make handoff-2.2`` does for release 2.2. Each
+top's abstract and the partition's must have LEF equal to release 2.2's of
+the same revision, byte for byte. The partition's resolved constraints come
+from release 2.2's sign-off files. The spare tables have release 2.2's
+columns, and the spares that release 2.3 joined (one in the partition, two
+at each top) are marked used beside release 2.2's. Against release 2.2's
+folder of the same revision, ``lef/*`` and ``pins/*`` keep their bytes,
+``gds/*``, ``netlist/*`` and ``spef/*`` change on the joined spares' nets
+(masks M1 to M4 and V1 to V3 at both levels), and ``lib/*`` and ``sdc/*``
+are written again from the new layouts (doc/integration.rst, Release 2.3).

@@ -859,7 +859,10 @@ Top, revision B  the same from ``spare_c12_xor2`` and            M1 to M4, V1 to
 ===============  ==============================================  ==================
 
 The router draws the new wires on M2 to M3 in the partition and M2 to M4 at
-the tops, with the spacing rule of release 2.2 (twice the minimum). The
+the tops, with the spacing rule of release 2.2 (twice the minimum). Revision
+A's M4 takes four times the minimum, since its long runs to c17 lie beside
+nets of ``u_in_pipe_4``, where twice the minimum slowed one input pipeline
+path by 3.3 ps. The
 partition's M4 and V3 change only because the cluster's tie-low net, drawn
 anew whole, loses its M4 wire. The [frozen] tables hold V4 and M5 in the
 partition and V4 to M7 at the tops, with every cell, pin, port and clock
@@ -887,7 +890,7 @@ Every other kind and the whole partition keep release 2.2's held figures.
 
 The new paths are clk_ring paths from the transfer's registers to the node's
 read-data register, with setup above 9 ns at SS and hold of +86.0 ps in the
-partition, +102.6 ps in revision A and +113.0 ps in revision B at FF (the
+partition, +101.8 ps in revision A and +113.0 ps in revision B at FF (the
 stage's ``new_paths.rpt``). The targets are release 2.2's, and paths off the
 change keep their setup within 2 ps of release 2.2. The XOR2 and the OAI21
 lie between scanned registers and are tested through them, but for the
@@ -904,7 +907,8 @@ Release 3.0: the 1.25 GHz grade (planned)
 
 Release 3.0 is a faster grade of the same block for a new base-layer
 tapeout: clk_dsp at 0.8 ns (1.25 GHz), 2.5 GS/s a channel and 20 GS/s in all,
-with release 2.2's function and REVISION reading 0x30. It is laid out anew at
+with release 2.3's function (release 2.2's with XFER mended) and REVISION
+reading 0x30. It is laid out anew at
 both levels and in both outline revisions. This section is the grade's plan.
 It was written from a trial that synthesized and laid out release 2.2's RTL,
 unchanged, at 0.8 ns on release 2.0's floorplans (r32), before any RTL of the

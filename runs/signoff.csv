@@ -79,6 +79,22 @@ iqe_channel_r22,setup_slack_ns,0.04901
 iqe_channel_r22,synth_cells,15867
 iqe_channel_r22,timed_endpoints,12736
 iqe_channel_r22,wire_length_um,93086.2
+iqe_channel_r23,bench_cycles,4520
+iqe_channel_r23,bench_latency_cycles,18
+iqe_channel_r23,bench_throughput_gsps,16
+iqe_channel_r23,cell_area_um2,2743.9
+iqe_channel_r23,core_area_um2,6226.13
+iqe_channel_r23,die_area_um2,6573.48
+iqe_channel_r23,excepted_endpoints,616
+iqe_channel_r23,exceptions,15
+iqe_channel_r23,hold_slack_ns,0.010694
+iqe_channel_r23,max_delays_ns,1
+iqe_channel_r23,period_ns,1
+iqe_channel_r23,power_mw,23.7286
+iqe_channel_r23,setup_slack_ns,0.04901
+iqe_channel_r23,synth_cells,15798
+iqe_channel_r23,timed_endpoints,12736
+iqe_channel_r23,wire_length_um,93103.2
 iqe_top,bench_cycles,4520
 iqe_top,bench_latency_cycles,18
 iqe_top,bench_throughput_gsps,16
@@ -159,6 +175,22 @@ iqe_top_r22,setup_slack_ns,0.052585
 iqe_top_r22,synth_cells,11734
 iqe_top_r22,timed_endpoints,23207
 iqe_top_r22,wire_length_um,346038
+iqe_top_r23,bench_cycles,4520
+iqe_top_r23,bench_latency_cycles,18
+iqe_top_r23,bench_throughput_gsps,16
+iqe_top_r23,cell_area_um2,3259.2
+iqe_top_r23,core_area_um2,89360.1
+iqe_top_r23,die_area_um2,90731
+iqe_top_r23,excepted_endpoints,304
+iqe_top_r23,exceptions,13
+iqe_top_r23,hold_slack_ns,0.007979
+iqe_top_r23,max_delays_ns,1
+iqe_top_r23,period_ns,1
+iqe_top_r23,power_mw,206.124
+iqe_top_r23,setup_slack_ns,0.052584
+iqe_top_r23,synth_cells,11721
+iqe_top_r23,timed_endpoints,23207
+iqe_top_r23,wire_length_um,346159
 iqe_top_revb,bench_cycles,4520
 iqe_top_revb,bench_latency_cycles,18
 iqe_top_revb,bench_throughput_gsps,16
@@ -239,3 +271,19 @@ iqe_top_revb_r22,setup_slack_ns,0.049282
 iqe_top_revb_r22,synth_cells,11734
 iqe_top_revb_r22,timed_endpoints,23207
 iqe_top_revb_r22,wire_length_um,340530
+iqe_top_revb_r23,bench_cycles,4520
+iqe_top_revb_r23,bench_latency_cycles,18
+iqe_top_revb_r23,bench_throughput_gsps,16
+iqe_top_revb_r23,cell_area_um2,3232.71
+iqe_top_revb_r23,core_area_um2,89360.1
+iqe_top_revb_r23,die_area_um2,90731
+iqe_top_revb_r23,excepted_endpoints,304
+iqe_top_revb_r23,exceptions,13
+iqe_top_revb_r23,hold_slack_ns,0.009026
+iqe_top_revb_r23,max_delays_ns,1
+iqe_top_revb_r23,period_ns,1
+iqe_top_revb_r23,power_mw,206.042
+iqe_top_revb_r23,setup_slack_ns,0.049282
+iqe_top_revb_r23,synth_cells,11721
+iqe_top_revb_r23,timed_endpoints,23207
+iqe_top_revb_r23,wire_length_um,340650

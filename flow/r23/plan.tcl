@@ -39,7 +39,15 @@ switch $::env(DESIGN) {
     set eco_mask_layers {M1 V1 M2 V2 M3 V3 M4}
     set eco_route_layers {M2 M4}
     set eco_closed_layers {}
-    set eco_spacing_layers "M2:M4 *2"
+    # In revision A the long runs to the cluster lie on M4 beside the nets of u_in_pipe_4, so there M4
+    # takes four times the spacing (two free tracks), as M6 did in release 2.2. In revision B that rule
+    # slowed two REVISION decode paths by 2.0 and 2.3 ps, and twice the spacing moves none by more
+    # than 1.5 ps.
+    if {$::env(DESIGN) eq "iqe_top_r2"} {
+      set eco_spacing_layers "M2:M3 *2 M4 *4"
+    } else {
+      set eco_spacing_layers "M2:M4 *2"
+    }
     set eco_kept_nets {}
     # The master's own cluster has no NAND2, NOR2, INV or OAI21 left, so the cluster beside node_out_data
     # bit 1, some 28 um west, serves. Its XOR2 remakes in_flight from REQ and the ACK synchronizer, and
