@@ -323,7 +323,8 @@ the same revision, byte for byte. The partition's resolved constraints come
 from release 2.2's sign-off files. The spare tables have release 2.2's
 columns, and the spares that release 2.3 joined (one in the partition, two
 at each top) are marked used beside release 2.2's. Against release 2.2's
-folder of the same revision, ``lef/*`` and ``pins/*`` keep their bytes,
-``gds/*``, ``netlist/*`` and ``spef/*`` change on the joined spares' nets
+folder of the same revision, ``lef/*`` keeps its bytes (the abstract steps
+compare it with release 2.2's), no pin changes (the sign-off's [frozen]
+pins, ports and pin order), ``gds/*``, ``netlist/*`` and ``spef/*`` change on the joined spares' nets
 (masks M1 to M4 and V1 to V3 at both levels), and ``lib/*`` and ``sdc/*``
 are written again from the new layouts (doc/integration.rst, Release 2.3).

@@ -360,3 +360,42 @@ every own check passes in both revisions (r29), also from a clean clone of
 its release commit 896c697 (r30). No path off the change moves by more
 than 2 ps against release 2.1 (r29). Both tops' abstracts, written from its
 layouts, have LEF equal to release 2.1's.
+
+Release 2.3
+-----------
+
+Release 2.3 mends STATUS.XFER at every node in the metal layers alone, from
+release 2.1's spare cells on release 2.2's layouts. In release 2.2 a STATUS
+read whose data byte passes a channel node in the first clk_ring cycle of
+the crossing's reset (edge e + 5 after a reset, e + 4 at node 0) returned
+XFER = 1 when the node's settings REQ was 1, although no transfer was in
+flight or pending. Release 2.3 returns 0 there, and nothing else that
+software sees changes. REVISION still reads 0x22. For the chip it is a
+drop-in replacement of release 2.2.
+
+==================================  ==========================================================
+Item                                Release 2.3 against release 2.2
+==================================  ==========================================================
+Outline, pins, pin order, LEF       unchanged at both levels (byte for byte)
+Cells                               none added, removed, moved or resized, fill included
+Masks that change                   M1 to M4 and V1 to V3 at both levels
+Masks kept                          the base layers, V4 and M5 in the partition, and V4 to
+                                    M7 at the top
+Spares used                         one more in each partition (an OAI21 of cluster c14) and
+                                    two more at each top (an XOR2 and an OAI21 of c17 in
+                                    revision A, c12 in revision B)
+Nets rerouted                       the change's own: 5 in the partition, 7 at each top; no
+                                    other net, and no clock net (r33)
+Clock trees                         unchanged, no new sink
+Liberty views                       written again; every entry moves by 1.2 ps at most, at
+                                    SS, TT and FF, on ``ring_in_data`` arcs (0.3 ps in the
+                                    partition) (r33)
+Setup at SS, hold at FF, top        +52.6 and +8.0 ps (A), +49.3 and +9.0 ps (B), as in
+                                    release 2.2 (r33)
+Power, static drop                  unchanged: 206.1 mW, 1.13% at the top (r33)
+==================================  ==========================================================
+
+The spares that release 2.3 used leave each kind's reach from the registers
+as in release 2.2 in the partition. At the tops the OAI21's reach grows to
+42 um and the XOR2's to 28 um, the figures that the spare check holds
+(specification, Release 2.3).

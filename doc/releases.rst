@@ -4,7 +4,7 @@ Release history
 Menai-IQE is released from main. Each release is the layout of one commit,
 signed off by a ``make signoff`` in a clean clone of the commit named
 below, and stays buildable after later releases (``make signoff-1.0`` to
-``make signoff-2.2``, ``make handoff-1.0`` to ``make handoff-2.2``). Each
+``make signoff-2.3``, ``make handoff-1.0`` to ``make handoff-2.3``). Each
 release's targets, results and notes are kept here as they stood when it
 was signed off, every figure with the run that measured it. The records are
 in runs/, and README.rst carries the newest release's figures.
@@ -16,7 +16,8 @@ Release  Layouts         Signed off           Change
 1.1      b7ca35d         97f6dd7 (r15)        The rotator clamps to -2047 .. +2047, an ECO of 1.0's partition
 2.0      da34ebc         da34ebc (r22)        1.1's design laid out again on a smaller partition and L
 2.1      cdbd396         cdbd396 (r25)        Spare-cell clusters and revision A's hold trim, an ECO of 2.0's layouts
-2.2      896c697         896c697 (r30)        FMT and REVISION in metal through 2.1's spares (README.rst)
+2.2      896c697         896c697 (r30)        FMT and REVISION in metal through 2.1's spares
+2.3      8d89ad5         not yet              STATUS.XFER mended in metal through 2.1's spares (README.rst)
 =======  ==============  ===================  ============================================
 
 Release 3.0, the 1.25 GHz grade, is planned and not yet laid out. Its
@@ -291,3 +292,117 @@ Open in release 2.1, none of which fails a check:
 - Release 2.1's spare check cannot yet tell a spare that a later fix has
   used, and revision B's worst register-to-cluster distance is 0.6 um inside
   its held 28 um (r24).
+
+Release 2.2
+-----------
+
+Release 2.2 adds CTRL.FMT (offset binary output samples) and the REVISION
+register, made in metal through release 2.1's spare cells (r26, r27, r29).
+It is signed off: its three sign-offs and every own check pass from a clean
+clone of its release commit 896c697 with the fourteen sign-offs of the
+releases before it (r30), and no path off the change moves by more than
+2 ps against release 2.1, since the nets of the change are routed with
+extra spacing (r29). STATUS.XFER reads 1 in the first clk_ring cycle of a
+crossing's reset when REQ was 1, which release 2.3 mends.
+
+Each figure is release 2.2's and names the run that measured it (r29 for
+the sign-offs and own checks of release 2.2). Revision A, with revision B
+where it differs. Figures from the memories rest on their typical-only
+models with a 10% derate, and are estimates in that part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification, goal
+     - Measured
+     - Run
+   * - FMT and REVISION
+     - offset binary on valid words; REVISION reads 0x22
+     - all twelve bench runs pass on RTL and both levels' netlists; the new case fails on release 2.1
+     - r27, r29
+   * - Metal-only change
+     - no cell added, removed, resized or moved; M7 and V6 kept at the tops
+     - cells_added 0 at every level; [frozen] passes; partition M1-M5, tops M1-M6 changed
+     - r26, r29
+   * - clk_dsp setup at SS, 0.63 V, 100 C
+     - 1.0 GHz, 5% OCV, 30 ps; 2.2: +45 ps, within 2 ps of 2.1 off the change
+     - +49.0 ps partition, +52.6 ps top (B: +49.3), +48.9 ps flat (B: +48.9); no endpoint off the change moved by more than 2 ps
+     - r29
+   * - Hold at FF, 8 ps uncertainty
+     - no negative slack
+     - +10.7 ps partition, +8.0 ps top (B: +9.0), +8.0 ps flat (B: +9.0)
+     - r29
+   * - Clock balance, flat
+     - 10 ps at SS and FF, both clocks, both modes and revisions
+     - A: 8.0 ps; B: 9.0 ps
+     - r29
+   * - Spares left, register to cluster
+     - each kind's figure from the plan (13 to 42 um)
+     - pass at every level; 16 of 260 spares used in the partition, 11 of 470 (B: 440) at the tops
+     - r29
+   * - Partition die area
+     - 6,580 um2 at most
+     - 6,573.5 um2 (73.33 x 89.64 um)
+     - r16
+   * - Top's bounding box
+     - 92,000 um2 at most
+     - 90,731 um2 (421.6 x 215.2 um)
+     - r18
+   * - Outline
+     - L, about 2:1, notch about 1/5
+     - 1.96:1, notch 17.9% (20.3% in B)
+     - r18
+   * - Partition utilization at floorplan
+     - 64% (release 2.0's figure)
+     - 63.7%
+     - r16
+   * - Channels between partitions
+     - 12 um at most
+     - 9.6 to 10.0 um
+     - r18
+   * - Revision B
+     - notch 20 um wider, same partition files, kept pins
+     - 505 pins on kept edges unmoved; partition files byte-identical in all three runs
+     - r29
+   * - Scan shift, 10 ns
+     - every chain at full length; no negative slack
+     - 4 and 36 chains shifted; setup +740.8 ps, hold +8.0 ps, flat (B: +728.1, +9.0)
+     - r29
+   * - Port budgets, skew at port registers
+     - the locked limits
+     - pass; port skew 21.2 ps (B: 21.7)
+     - r29
+   * - Throughput, latency
+     - 16 GS/s; 21 cycles at most
+     - 16.000 GS/s; 18 cycles, with FMT on half the channels
+     - r29
+   * - Layers
+     - partition M1-M5, top M1-M7
+     - pass
+     - r29
+   * - SLVT share of cells
+     - 28% at most
+     - 0% at both levels
+     - r29
+   * - Static IR drop, per level
+     - 1.25% of 2.5%
+     - 0.47% partition; 1.13% top
+     - r29
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 at both levels
+     - r29
+
+Open in release 2.2, none of which fails a check:
+
+- The partition's change reaches all five of its metals, since several of
+  its edited nets and both joined clock nets run on M4 and M5; the tops keep
+  M7 and V6 (r26, r29).
+- Revision B's flat clock balance moved from 8.4 ps (r27) to 9.0 ps
+  (release 2.1: 8.9 ps) at ``u_channel_4``'s clk_ring at FF, within its
+  10 ps limit; why it moved was not looked into (r29).
+
+Its own targets are ``make r22-gds`` (the partition and both tops to GDS,
+in ``build/r22``) and ``make r22-pictures`` (pictures of the layouts with the
+used spares and new wires marked).

@@ -10,7 +10,8 @@ or a failing test, recorded here. Release 1.1 changes it only through
 eco/rtl.patch, for the failing case of design review row E1 (r14), and
 release 2.0 lays out release 1.1's sources again (r16 to r22), and
 release 2.1 is an ECO on release 2.0's routed layouts (r23 to r25), and
-release 2.2 a metal-only change on release 2.1's (r26 to r30). Release 3.0,
+release 2.2 a metal-only change on release 2.1's (r26 to r30), and
+release 2.3 one on release 2.2's (r33, r34). Release 3.0,
 the 1.25 GHz grade, has its bench and cases (r31) and a trial of release
 2.2's RTL at 0.8 ns (r32), and no RTL of its own yet. Each row names the
 commit it was made from and its record; a row marked "trial" came from a
@@ -499,3 +500,15 @@ work tree that was never committed, and its record says what it held.
      - 20,299 / 23,832 / 23,506
      - 6,574 die, 90,731 box
      - r32_trial_1250mhz.rst
+   * - r33
+     - 8d89ad5
+     - all levels
+     - release 2.3, STATUS.XFER masked by started in metal: one spare at the partition, two at each top; three whole sign-offs SIGNOFF PASS (recorded), make checks-2.3 passes; no endpoint off the change moved by more than 1.7 ps against release 2.2
+     - +49.0, +52.6, +49.3; +48.9, +48.9 (flat)
+     - 0
+     - +10.7, +8.0, +9.0
+     - 0
+     - 0
+     - 18,993 / 24,382 / 23,991
+     - 6,574 die, 90,731 box
+     - r33_release_2_3.rst
