@@ -492,10 +492,10 @@ Bits that a register does not hold read as 0. Writes to FREQ0 to FREQ2
 only stage the new offset, so that the 32-bit offset changes in one step
 when FREQ3 is written.
 
-REVISION reads 0x22 in release 2.2. In releases 1.0 to 2.1 address 0x08 is
-not listed and reads 0, so software tells the releases apart by reading it.
-A write to REVISION is ignored without REFUSED, as for STATUS. Addresses
-0x09 to 0xFF stay unlisted and read 0 (0x10 and 0x18 included).
+REVISION reads 0x22 in releases 2.2 and 2.3. In releases 1.0 to 2.1 address
+0x08 is not listed and reads 0, so software tells the releases apart by
+reading it. A write to REVISION is ignored without REFUSED, as for STATUS.
+Addresses 0x09 to 0xFF stay unlisted and read 0 (0x10 and 0x18 included).
 
 Channel node registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
