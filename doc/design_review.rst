@@ -13,8 +13,10 @@ a reading of release 2.0's floorplan and clocking (specification, Release
 2.0) by a reviewer who had no part in it, rows S1 to S5 from a reading
 of release 2.1's job (specification, Release 2.1) in the same way, rows
 M1 to M8 from a reading of release 2.2's job (specification, Release 2.2),
-and rows G1 to G8 from a reading of the first part of release 3.0, the
-1.25 GHz grade (specification, Release 3.0), before its work started. The bench runs named
+rows G1 to G8 from a reading of the first part of release 3.0, the
+1.25 GHz grade (specification, Release 3.0), before its work started, and
+rows X1 to X5 from a reading of release 2.3's finished change and its
+records (specification, Release 2.3) before its release. The bench runs named
 here are the eleven runs of tb/iqe_tb.sv (see tb/README.rst), twelve in
 release 1.1; all of them pass, and the sign-off runs named are recorded in
 runs/.
@@ -577,3 +579,44 @@ runs/.
        and die_area goals join the grade's limits from the plan's outline
        when part two starts.
      - Size table of the plan; part two's limits.
+   * - X1
+     - The comparison of paths off the change took each endpoint's worst
+       path, so a path through the edit hid behind a worse one at the same
+       endpoint: REQ's QN to its synchronizer's first stage moved by -31.0
+       ps (A) and -34.8 ps (B), behind the UP synchronizer's reset path, and
+       the record listed three paths through the edit instead of four.
+     - minor
+     - Paths are compared by start and end point, in both modes, setup at SS
+       and hold at FF.
+     - Record r33, paths off the change.
+   * - X2
+     - The record and integration notes had revision B's XOR2 reach grow
+       past release 2.2's held figure, but B already held it to 28 um and
+       measures 27.7 um; only its OAI21 figure changes.
+     - minor
+     - Revision B is stated apart.
+     - Spare check of release 2.3 (r33).
+   * - X3
+     - The integration notes gave the Liberty views' largest move as 1.2 ps
+       on ``ring_in_data`` arcs with 0.3 ps in the partition; the views give
+       1.14 ps (A) and 1.05 ps (B) on ``ring_in_data`` setup at SS, and 0.20
+       ps in the partition on clk_ring's minimum period.
+     - minor
+     - Figures and arcs corrected.
+     - Integration notes, Release 2.3.
+   * - X4
+     - The stage wrote the list of release 2.3's own used spares, which the
+       pictures read, without naming it among its outputs, so a lost list
+       left the stage up to date and the pictures stopped.
+     - minor
+     - The list is an output of the stage.
+     - ``make r23-pictures``.
+   * - X5
+     - The hand-off folders were written from a work tree between two
+       commits, and their manifests said so; a configuration's first line
+       named a NAND2 where an OAI21 serves; the specification had all nine
+       nodes read one edge later, where nodes 8 and 0 are.
+     - minor
+     - The text is corrected, and the folders are written again from the
+       commit that the closing records name.
+     - ``make handoff-2.3`` (r34).

@@ -387,9 +387,10 @@ Spares used                         one more in each partition (an OAI21 of clus
 Nets rerouted                       the change's own: 5 in the partition, 7 at each top; no
                                     other net, and no clock net (r33)
 Clock trees                         unchanged, no new sink
-Liberty views                       written again; every entry moves by 1.2 ps at most, at
-                                    SS, TT and FF, on ``ring_in_data`` arcs (0.3 ps in the
-                                    partition) (r33)
+Liberty views                       written again; at the top every entry moves by 1.14 ps
+                                    (A) or 1.05 ps (B) at most, on ``ring_in_data`` setup
+                                    arcs at SS; in the partition by 0.2 ps at most, on
+                                    clk_ring's minimum period (r33)
 Setup at SS, hold at FF, top        +52.6 and +8.0 ps (A), +49.3 and +9.0 ps (B), as in
                                     release 2.2 (r33)
 Power, static drop                  unchanged: 206.1 mW, 1.13% at the top (r33)
@@ -397,5 +398,5 @@ Power, static drop                  unchanged: 206.1 mW, 1.13% at the top (r33)
 
 The spares that release 2.3 used leave each kind's reach from the registers
 as in release 2.2 in the partition. At the tops the OAI21's reach grows to
-42 um and the XOR2's to 28 um, the figures that the spare check holds
-(specification, Release 2.3).
+42 um, and in revision A the XOR2's to 28 um, which revision B already
+held; the spare check holds these figures (specification, Release 2.3).

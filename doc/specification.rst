@@ -898,9 +898,9 @@ OAI21's tied A2.
 
 The bench run ``rst_dsp_fmt_status`` plays ``rst_dsp_fmt`` and then reads
 STATUS at all nine nodes at exactly e + 5 (e + 4 at node 0) after a clk_dsp
-reset alone with REQ at 1, and one edge later. It fails on release 2.2 and
-passes on release 2.3, and the sign-off plants release 2.2's ``busy`` as a
-fault that the bench must catch.
+reset alone with REQ at 1, and at nodes 8 and 0 one edge later. It fails on
+release 2.2 and passes on release 2.3, and the sign-off plants release 2.2's
+``busy`` as a fault that the bench must catch.
 
 Release 3.0: the 1.25 GHz grade (planned)
 -----------------------------------------

@@ -62,15 +62,16 @@ Partition: ``spare_c14_oai21``, A2 on tie-low      none
 Tops: NOR2 and INV of c19 (B: c14)                 nor2 and inv 50.1 um (42), 49.8 um in B
 Tops: XOR2 of c18 with NAND2 of c17 (B: c13, c12)  nand2 41.7 um (32), xor2 31.5 um (21)
 Tops: XOR2 and NAND2 of c17 (B: c12)               nand2 41.7 um (32), xor2 27.9 um (21)
-Tops: XOR2 and OAI21 of c17 (B: c12)               oai21 41.7 um (32), xor2 27.9 um (21); B 41.2 and 27.7 um
+Tops: XOR2 and OAI21 of c17 (B: c12)               oai21 41.7 um (32), xor2 27.9 um (21); B: oai21 41.2 um (31)
 =================================================  ==========================================================
 
-The last rows were trial stages in a scratch folder. The plan takes the
+The last three rows were trial stages in a scratch folder. The plan takes the
 OAI21 in the partition, which leaves every reach as it was, and the XOR2 with
 the OAI21 at the tops, which keeps the NAND2s and holds no kind above 42 um,
 the largest held figure already. ``check_spares.py --plan`` on release 2.2's
 layouts with release 2.3's list gives the same figures, which the spare
-check now holds (oai21 42 um, xor2 28 um at both tops).
+check now holds (oai21 42 um at both tops, xor2 28 um in revision A; revision
+B already held its xor2 to 28 um and measures 27.7 um).
 
 The first stage with the partition's OAI21 stopped::
 
@@ -83,27 +84,30 @@ M4 and V3, and the [frozen] table holds V4 and M5.
 Paths off the change
 --------------------
 
-Every endpoint's worst setup slack at func SS was compared between release
-2.2's sign-off timing (``--only timing`` on the rebuilt release 2.2 layouts)
-and release 2.3's sign-off, as in r29:
+Every path's worst slack, by start and end point, was compared between
+release 2.2's sign-off timing (``--only timing`` on the rebuilt release 2.2
+layouts) and release 2.3's sign-off: setup at SS and hold at FF, in both
+modes. A path counts as through the edit when it passes a net of the edit.
 
 ==========================================  ===============  ===============  ===============
-Setup endpoints, func SS                    Partition        Top A            Top B
+Paths, func and shift                       Partition        Top A            Top B
 ==========================================  ===============  ===============  ===============
-Timed                                       5,143            9,521            9,521
-Moved by more than 2 ps                     1                3                3
-Through a net of the edit                   1                3                3
-Largest move of any other endpoint          below 0.5 ps     1.7 ps           1.5 ps
+Setup pairs timed, func / shift             5,099 / 7,545    9,173 / 13,302   9,173 / 13,302
+Setup moved by more than 2 ps               1                4                4
+Of those, through a net of the edit         1                4                4
+Largest setup move of any other path        below 1 ps       1.70 ps          1.54 ps
+Hold moved by more than 1 ps (ps)           0                2 (+12, +13)     3 (+11 to +14)
 Worst setup, 2.2 / 2.3                      +49.0 / +49.0    +52.6 / +52.6    +49.3 / +49.3
 ==========================================  ===============  ===============  ===============
 
-The endpoints through the edit are the UP synchronizers' first stages,
-whose input net ``started`` gains the new NAND (-20.6 ps in the partition,
--31.2 and -32.2 ps at the tops, with more than 840 ps of slack under the
-crossing's 1 ns bound), and at the tops the scan inputs of clk_ring
-registers whose scan data comes from REQ's or the ACK synchronizer's QN,
-which now also run to c17 or c12 (-29.9 to -38.4 ps, with more than 9.8 ns
-of slack).
+The setup paths through the edit are the UP and REQ synchronizers' first
+stages, whose input nets ``started`` and REQ's QN gain the new cells (-20.6
+ps in the partition; -31.2 and -31.0 ps in A, -32.2 and -34.8 ps in B, with
+more than 790 ps of slack under the crossing's 1 ns bound), and at the tops
+the scan inputs of clk_ring registers whose scan data comes from REQ's or
+the ACK synchronizer's QN, which now also run to c17 or c12 (-29.9 to -38.4
+ps, with more than 9.8 ns of slack). The hold paths that moved are those
+scan inputs, which gained slack. The same figures hold in both modes.
 
 The first layouts used twice the minimum spacing on M2 to M4 at both tops.
 Revision A then moved ``u_in_pipe_4.stage2_data[12]`` by 3.3 ps (to +746.6
@@ -219,8 +223,6 @@ Not run or open
 
 - The three sign-offs were recorded in the working build, not yet from a
   clean clone.
-- The comparison of paths off the change covers func setup at SS; shift
-  mode and hold were compared as worst figures only.
 - The bench reads STATUS at one phase of the reset against clk_ring
   (dsp line 10e) and with REQ at 1 only; the profile crossing's BUSY, a
   separate flag, is not read at that edge.

@@ -21,6 +21,7 @@ $(R23)/$(1)/finish/stamp: $(R22)/$(1)/finish/stamp FORCE
 	   --in $(R23_ECO) flow/$(2).tcl $$(R2_FLOW) $$(R2_LATE) $(4) $(R22)/$(1)/finish/finish.odb \
 	   $(R22)/$(1)/finish/used_spares.csv $(5) \
 	   --out $(R23)/$(1)/finish/finish.odb $(R23)/$(1)/finish/finish.def $(R23)/$(1)/finish/used_spares.csv \
+	   $(R23)/$(1)/finish/used_spares_2.3.csv \
 	   -- sh -c '$$(call layout,flow/r22/eco.tcl,$(R23)/$(1)/finish/eco.log) && \
 	     mv $(R23)/$(1)/finish/used_spares.csv $(R23)/$(1)/finish/used_spares_2.3.csv && \
 	     { cat $(R22)/$(1)/finish/used_spares.csv; tail -n +2 $(R23)/$(1)/finish/used_spares_2.3.csv; } \
@@ -104,8 +105,8 @@ R23_CHANNEL_FINAL = $(SIGNOFF_RUNS)/iqe_channel_r23/layout/final.v
 R23_USED_iqe_channel := $(R23_CHANNEL)/finish/used_spares.csv
 
 # Held register-to-cluster distance of each kind with every used spare taken out (specification,
-# release 2.3): release 2.2's figures, but for the OAI21 and XOR2 that the tops' change takes from
-# the cluster beside the master
+# release 2.3): release 2.2's figures, but for the OAI21 that the tops' change takes from c17 (B:
+# c12), beside node_out_data bit 1, and revision A's XOR2
 R23_SPARES_iqe_channel := --clusters 26 --max-distance 14 \
 	--kind-distance reg=13 nand2=13 nor2=19 inv=13 buf=13 aoi21=19 oai21=13 xor2=19
 R23_SPARES_iqe_top := --clusters 47 --max-distance 28 \

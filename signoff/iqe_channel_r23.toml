@@ -1,4 +1,4 @@
-# Release 2.3: release 2.2's partition with STATUS.XFER masked by the started flag, made in metal from a spare NAND2
+# Release 2.3: release 2.2's partition with STATUS.XFER masked by the started flag, made in metal from a spare OAI21 used as a NAND
 include = "signoff/iqe_channel.limits.toml"
 design = "designs/iqe_channel_r23.json"
 
