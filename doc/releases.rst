@@ -3,7 +3,7 @@ Release history
 
 Menai-IQE is released from main. Each release is the layout of one commit,
 signed off by a ``make signoff`` in a clean clone of the commit named
-below, and stays buildable after later releases (``make signoff-1.0`` to
+below (``make signoff-2.3`` for release 2.3, r34), and stays buildable after later releases (``make signoff-1.0`` to
 ``make signoff-2.3``, ``make handoff-1.0`` to ``make handoff-2.3``). Each
 release's targets, results and notes are kept here as they stood when it
 was signed off, every figure with the run that measured it. The records are
@@ -17,7 +17,7 @@ Release  Layouts         Signed off           Change
 2.0      da34ebc         da34ebc (r22)        1.1's design laid out again on a smaller partition and L
 2.1      cdbd396         cdbd396 (r25)        Spare-cell clusters and revision A's hold trim, an ECO of 2.0's layouts
 2.2      896c697         896c697 (r30)        FMT and REVISION in metal through 2.1's spares
-2.3      8d89ad5         not yet              STATUS.XFER mended in metal through 2.1's spares (README.rst)
+2.3      8d89ad5         8d89ad5 (r34)        STATUS.XFER mended in metal through 2.1's spares (README.rst)
 =======  ==============  ===================  ============================================
 
 Release 3.0, the 1.25 GHz grade, is planned and not yet laid out. Its

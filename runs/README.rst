@@ -512,3 +512,15 @@ work tree that was never committed, and its record says what it held.
      - 18,993 / 24,382 / 23,991
      - 6,574 die, 90,731 box
      - r33_release_2_3.rst
+   * - r34
+     - 8d89ad5
+     - all levels
+     - make signoff-2.3, clean clone: releases 2.0 to 2.3 rebuilt (96 files byte-identical to the working build), three SIGNOFF PASS, every own check passing; release 2.3 signed off. Releases 2.0 to 2.2 rebuilt from the commit before the reason texts: 99 files byte-identical
+     - +49.0, +52.6, +49.3
+     - 0
+     - +10.7, +8.0, +9.0
+     - 0
+     - 0
+     - \-
+     - 6,574 die, 90,731 box
+     - r34_release_2_3_clean_clone.rst

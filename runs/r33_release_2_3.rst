@@ -221,8 +221,8 @@ and 13 at each top.
 Not run or open
 ---------------
 
-- The three sign-offs were recorded in the working build, not yet from a
-  clean clone.
+- The three sign-offs were recorded in the working build; r34 runs them
+  again from a clean clone.
 - The bench reads STATUS at one phase of the reset against clk_ring
   (dsp line 10e) and with REQ at 1 only; the profile crossing's BUSY, a
   separate flag, is not read at that edge.
