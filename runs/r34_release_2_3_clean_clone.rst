@@ -53,3 +53,12 @@ configurations (``make signoff-2.2``, 58 min 41 s, exit 0)::
 The record check passes in each against r29's rows. Releases 2.0 and 2.1
 were not signed off again; their layouts are among the 99 files above.
 
+
+Hand-off
+--------
+
+``make handoff-2.3`` was run again on the working build at commit d184828,
+from the three recorded runs of r33: both folders (34 files each) name that
+commit with no uncommitted change in their manifests and read back against
+them. The abstract steps found both tops' LEF and the partition's equal to
+release 2.2's.
